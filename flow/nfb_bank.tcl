@@ -88,8 +88,10 @@ set side_layers      {M4}
 # SRAMs' M4 supply bars join the M5 straps that cross them.
 set supply_pin_layer M6
 set rail_width       0.018
+# M5 straps at half the M6 pitch. At 5.4 um the rails between straps dropped
+# 0.63% at the south pin buffers (estimate), over the partition's 0.5% share.
 set grid_straps {
-    M5 {width 0.120 spacing 0.072 pitch 5.400 offset 0.300}
+    M5 {width 0.120 spacing 0.072 pitch 2.700 offset 0.300}
     M6 {width 0.288 spacing 0.096 pitch 5.400 offset 0.513}
 }
 set grid_connects    {{M1 M2} {M2 M5} {M5 M6}}
@@ -110,10 +112,28 @@ set ir_load_pitch    {5.4 1.08}
 # -----------------------------------------------------------------------------
 # Placement
 # -----------------------------------------------------------------------------
-set placement_regions {}
+# The fill data registers stand beside their pins on the south edge, low
+# half west and high half east, so that a pin's path is one buffer long. Left
+# free, the placer drew them up to 90 um north towards the data SRAMs' inputs,
+# whose paths have the whole cycle.
+set placement_regions {
+    fill_low  {1.08 1.08 36.00 6.48} {
+        {u_fill_write/write_data\\\[[0-9]\\\]*}
+        {u_fill_write/write_data\\\[[1-9][0-9]\\\]*}
+        {u_fill_write/write_data\\\[1[01][0-9]\\\]*}
+        {u_fill_write/write_data\\\[12[0-7]\\\]*}
+    }
+    fill_high {83.70 1.08 118.58 6.48} {
+        {u_fill_write/write_data\\\[12[89]\\\]*}
+        {u_fill_write/write_data\\\[1[3-9][0-9]\\\]*}
+        {u_fill_write/write_data\\\[2[0-4][0-9]\\\]*}
+        {u_fill_write/write_data\\\[25[0-5]\\\]*}
+    }
+}
 set place_density    0.62
 set place_pad        1
-set setup_margin_ps  0
+# Setup repair aims 10 ps past zero, which routing took back on earlier runs.
+set setup_margin_ps  10
 set detail_displacement {}
 
 # -----------------------------------------------------------------------------
@@ -131,12 +151,25 @@ set cts_cluster_diameter 30
 set clock_gate_fanout    24
 set hold_margin_ps       10
 set hold_buffer_percent  20
+set input_buffers_at_pins 1
 
 # -----------------------------------------------------------------------------
 # Routing and fill
 # -----------------------------------------------------------------------------
-set route_end_iteration  64
-set filler_cells         {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5}
+# Layers are assigned by wire resistance, so that the window's long
+# broadcast nets leave the thin M2 and M3. Assigned by congestion alone, one
+# such net took 100 ps and the level read -47 ps after repair, against -18 ps.
+set global_route_options {-resistance_aware}
+
+# Hold repair after global routing takes the smallest SLVT buffer alone,
+# whose delay keeps the most of its slow-corner share at the fast corner.
+# Port paths have a few ps of setup slack for it to use.
+set route_hold_cells            {BUFx2 SLVT}
+set route_hold_margin_ps        10
+set route_hold_setup_margin_ps  2
+set route_hold_buffer_percent   20
+set route_end_iteration         64
+set filler_cells                {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5}
 
 # -----------------------------------------------------------------------------
 # ECO on the routed level

@@ -9,9 +9,15 @@ read_constraints 1
 # -----------------------------------------------------------------------------
 # Global routing
 # -----------------------------------------------------------------------------
+# Options of the level's own, such as layer assignment by wire resistance
+set route_options {}
+if {[info exists global_route_options]} {
+    set route_options $global_route_options
+}
+
 # The verbose report holds the track use of each layer.
 utl::teeFileBegin $reports_dir/global_route.usage.txt
-global_route \
+global_route {*}$route_options \
     -congestion_iterations 50 \
     -congestion_report_file $reports_dir/global_route.congestion.rpt \
     -verbose
@@ -35,7 +41,7 @@ proc legalize_and_route {tag} {
     } else {
         detailed_placement
     }
-    global_route \
+    global_route {*}$::route_options \
         -congestion_iterations 50 \
         -congestion_report_file $::reports_dir/global_route.$tag.congestion.rpt
     estimate_parasitics -global_routing
@@ -45,7 +51,22 @@ repair_design
 legalize_and_route design
 repair_timing -setup -setup_margin $setup_margin_ps -skip_last_gasp
 legalize_and_route setup
-repair_timing -hold -hold_margin $hold_margin_ps -max_buffer_percent $hold_buffer_percent
+# Hold repair takes the buffer with the most delay for its area, and that
+# delay exceeds the setup slack of many port paths. Where route_hold_cells
+# names a cell, hold repair here gets that cell alone, with its own setup
+# margins and buffer share.
+set hold_margin         $hold_margin_ps
+set hold_setup_margin   $setup_margin_ps
+set hold_buffer_share   $hold_buffer_percent
+if {[info exists route_hold_cells] && [llength $route_hold_cells] > 0} {
+    set_dont_use [get_lib_cells {*/BUF* */HB*}]
+    unset_dont_use [get_lib_cells */[cell_name {*}$route_hold_cells]]
+    set hold_margin       $route_hold_margin_ps
+    set hold_setup_margin $route_hold_setup_margin_ps
+    set hold_buffer_share $route_hold_buffer_percent
+}
+repair_timing -hold -setup_margin $hold_setup_margin -hold_margin $hold_margin \
+    -max_buffer_percent $hold_buffer_share
 legalize_and_route repaired
 
 set violations [check_placement -verbose -report_file_name $reports_dir/global_route.placement.txt]

@@ -355,6 +355,35 @@ proc remove_buffers_between {buffers} {
     }
 }
 
+# Buffer beside a scan port, between the port's net and a new net. An input
+# port's buffer drives the new net, and an output port moves to the new net,
+# which the buffer drives.
+proc port_buffer {bterm} {
+    set name   [string map {[ _ ] {}} [$bterm getName]]
+    set buffer [odb::dbInst_create $::block [[ord::get_db] findMaster [cell_name BUFx2]] scanbuf_$name]
+    set net    [odb::dbNet_create $::block scannet_$name]
+    if {[$bterm getIoType] eq "INPUT"} {
+        [$buffer findITerm A] connect [$bterm getNet]
+        [$buffer findITerm Y] connect $net
+    } else {
+        if {[$bterm getNet] ne "NULL"} {
+            lappend ::spare_nets [$bterm getNet]
+        }
+        $bterm disconnect
+        $bterm connect $net
+        [$buffer findITerm Y] connect $net
+    }
+
+    set core   [$::block getCoreArea]
+    set master [$buffer getMaster]
+    lassign [port_centre $bterm] x y
+    set x [expr {min(max(round($x * $::dbu), [$core xMin]), [$core xMax] - [$master getWidth])}]
+    set y [expr {min(max(round($y * $::dbu), [$core yMin]), [$core yMax] - [$master getHeight])}]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    return $buffer
+}
+
 # Links flops in order onward from a net. Returns the last flop's output
 # net, the wire on the way and the last position.
 proc link_flops {k flops net position} {
@@ -579,6 +608,17 @@ for {set k 0} {$k < $chain_count} {incr k} {
         dict set chains $k block_length 0
         dict set chains $k head_net [$in_port getNet]
         dict set chains $k tail $tail
+    }
+
+    # A chain end on a port's own net gets a buffer beside the port, so that
+    # no flop pin meets the port directly.
+    if {[dict get $chains $k head_net] eq [$in_port getNet]} {
+        set buffer [port_buffer $in_port]
+        dict set chains $k head_net [[$buffer findITerm Y] getNet]
+    }
+    if {[lindex [dict get $chains $k tail] 0] eq "port"} {
+        set buffer [port_buffer $out_port]
+        dict set chains $k tail [list pin [$buffer findITerm A]]
     }
 
     lassign [net_driver [dict get $chains $k head_net]] kind driver
@@ -913,9 +953,6 @@ dict for {k traced} $traced_chains {
 }
 
 global_connect
-read_constraints
-estimate_parasitics -placement
-report_timing_summary stitch
 
 # -----------------------------------------------------------------------------
 # Scan enable and scan links
@@ -931,6 +968,9 @@ repair_design
 detailed_placement
 global_connect
 
+read_constraints
+estimate_parasitics -placement
+report_timing_summary stitch
 report_cells stitch
 save_stage stitch
 write_verilog $out_dir/stitch.v
