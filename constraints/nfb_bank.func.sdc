@@ -50,6 +50,8 @@ source /opt/signoff/sdc.tcl
 # =============================================================================
 # Every port but the reset is registered at its pin. Inputs arrive 683 ps
 # after the mean clock arrival, and outputs must be valid 250 ps after it.
+# Inputs hold for 25 ps, the fastest clock to output of a top register, so
+# that hold at a pin register needs no buffer longer than its setup share.
 set core         [at_mean_arrival clk]
 set core_inputs  {}
 set core_outputs {}
@@ -94,7 +96,7 @@ lappend core_inputs  {scan_in[0]} {scan_in[1]}
 lappend core_outputs {scan_out[0]} {scan_out[1]}
 
 set_input_delay  {*}$core -max 683 [get_ports $core_inputs]
-set_input_delay  {*}$core -min 0   [get_ports $core_inputs]
+set_input_delay  {*}$core -min 25  [get_ports $core_inputs]
 set_output_delay {*}$core -max 583 [get_ports $core_outputs]
 set_output_delay {*}$core -min 0   [get_ports $core_outputs]
 

@@ -87,6 +87,13 @@ Every clk output                             583 ps        250 ps bank, 583 ps t
 ``rst_n``                       200 ps                     633 ps bank, 200 ps top
 ==============================  ===========  ============  =====================================
 
+Every clk input but ``rst_n`` also has a minimum delay of 25 ps, so the top must hold each such
+input for 25 ps after the mean clock arrival. An LVT scan flop's fastest clock to output at the
+fast corner is 26.8 ps, or 25.5 ps with the 5% early derate, so a top register that drives a bank
+input directly meets it when its clock arrives with the bank's. Without it, the hold check at a pin
+register needs a delay of up to the register's offset from the mean arrival and the hold
+uncertainty, and at most pins that delay exceeds what the setup share leaves at the slow corner.
+
 ``rst_n`` is the exception. It drives the synchronous reset of every register in the bank, so the
 bank needs most of the cycle for its buffer tree. The top must drive it from a stage of its reset
 tree placed beside the pin, which takes only its clock to output and a short wire.

@@ -48,7 +48,7 @@ load_ff   = 10.0
 
 [[timing.port]]
 name      = ["*"]
-input_ns  = [0.0, 0.683]       # the bank keeps 150 ps: buffer, setup and uncertainty
+input_ns  = [0.025, 0.683]     # the bank keeps 150 ps; the top holds inputs for 25 ps
 output_ns = [0.0, 0.583]       # the bank keeps 250 ps: clock to output, inverter and buffer
 driver    = "BUFx2_ASAP7_75t_R"
 load_ff   = 10.0               # the spine's first repeater and its wire
