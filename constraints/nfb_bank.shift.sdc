@@ -49,6 +49,7 @@ source /opt/signoff/sdc.tcl
 # clk ports
 # =============================================================================
 # Chains and hops at 10 ns: each end keeps 4 ns and the wire between gets 2 ns.
+# Inputs hold for 25 ps, as in the functional mode.
 set core         [at_mean_arrival clk]
 set core_inputs  {}
 set core_outputs {}
@@ -93,7 +94,7 @@ lappend core_inputs  {scan_in[0]} {scan_in[1]}
 lappend core_outputs {scan_out[0]} {scan_out[1]}
 
 set_input_delay  {*}$core -max 6000 [get_ports $core_inputs]
-set_input_delay  {*}$core -min 0    [get_ports $core_inputs]
+set_input_delay  {*}$core -min 25   [get_ports $core_inputs]
 set_output_delay {*}$core -max 6000 [get_ports $core_outputs]
 set_output_delay {*}$core -min 0    [get_ports $core_outputs]
 

@@ -41,7 +41,7 @@ load_ff   = 4.0
 [[timing.port]]
 name      = ["*"]
 modes     = ["shift"]
-input_ns  = [0.0, 6.0]
+input_ns  = [0.025, 6.0]
 output_ns = [0.0, 6.0]
 driver    = "BUFx2_ASAP7_75t_R"
 load_ff   = 10.0
