@@ -174,3 +174,14 @@ set clock_balance_ps     20
 # -----------------------------------------------------------------------------
 set route_end_iteration  64
 set filler_cells         {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5}
+
+# -----------------------------------------------------------------------------
+# ECO on the routed level
+# -----------------------------------------------------------------------------
+set eco_setup_margin_ps     5
+set eco_setup_moves         {vt_swap sizeup swap}
+set eco_hold_margin_ps      4
+set eco_hold_buffer_percent 5
+set eco_hold_cell           HB1xp67
+set eco_hold_vt             SLVT
+set eco_reroute_nets        {}

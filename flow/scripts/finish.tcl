@@ -3,7 +3,10 @@
 # -----------------------------------------------------------------------------
 source [file dirname [info script]]/session.tcl
 
-open_stage route
+if {![info exists finish_from]} {
+    set finish_from route
+}
+open_stage $finish_from
 read_constraints 1
 
 # -----------------------------------------------------------------------------
