@@ -191,8 +191,46 @@ foreach scene {slow fast} {
 }
 utl::redirectFileEnd
 
+# Repair left alone, the top's repair moved one half of the trunk to SLVT,
+# which clocked that half's registers 110 ps ahead of the other's (top_t19).
+# Every buffer and inverter on a clock net is kept as built. The gates are
+# left free, since repair must be able to buffer the nets into their enables.
+set clock_cells {}
+set nets {}
+foreach port $clock_ports {
+    lappend nets [[$block findBTerm $port] getNet]
+}
+while {[llength $nets] > 0} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {![$iterm isInputSignal] || [$inst isDoNotTouch] || [[$inst getMaster] isBlock]} {
+            continue
+        }
+        set master [[$inst getMaster] getName]
+        if {![regexp {^(BUF|INV|ICG|HB)} $master]} {
+            continue
+        }
+        if {![string match ICG* $master]} {
+            $inst setDoNotTouch 1
+            lappend clock_cells $inst
+        }
+        foreach output [$inst getITerms] {
+            if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                lappend nets [$output getNet]
+            }
+        }
+    }
+}
+puts "cts: [llength $clock_cells] clock cells kept from repair"
+
 repair_design
 repair_timing -setup -setup_margin $setup_margin_ps -skip_last_gasp
+if {[remove_buffer_chains] > 0} {
+    estimate_parasitics -placement
+    repair_timing -setup -setup_margin $setup_margin_ps -skip_last_gasp
+}
 repair_timing -hold -hold_margin $hold_margin_ps -max_buffer_percent $hold_buffer_percent
 detailed_placement
 optimize_mirroring

@@ -51,6 +51,11 @@ repair_design
 legalize_and_route design
 repair_timing -setup -setup_margin $setup_margin_ps -skip_last_gasp
 legalize_and_route setup
+if {[remove_buffer_chains] > 0} {
+    legalize_and_route chains
+    repair_timing -setup -setup_margin $setup_margin_ps -skip_last_gasp
+    legalize_and_route setup_again
+}
 # Hold repair takes the buffer with the most delay for its area, and that
 # delay exceeds the setup slack of many port paths. Where route_hold_cells
 # names a cell, hold repair here gets that cell alone, with its own setup

@@ -50,6 +50,44 @@ proc prepare_design {} {
 }
 
 # -----------------------------------------------------------------------------
+# Repair
+# -----------------------------------------------------------------------------
+# Setup repair rebuffers a net again after each pass, and can leave a string
+# of buffers, each driving the next alone, on a critical path (four of them
+# after the top's tree in top_t19, 74 ps). Such strings are taken out, and
+# the caller repairs once more.
+proc remove_buffer_chains {} {
+    set chained {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![string match rebuffer* [$inst getName]] || [$inst isDoNotTouch]} {
+            continue
+        }
+        set net [[$inst findITerm A] getNet]
+        if {$net eq "NULL" || ![string match BUF* [[$inst getMaster] getName]]} {
+            continue
+        }
+        set sinks 0
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal]} {
+                incr sinks
+            } elseif {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$sinks == 1 && $driver ne "" && [string match rebuffer* [$driver getName]]
+            && [string match BUF* [[$driver getMaster] getName]]} {
+            lappend chained [$inst getName]
+        }
+    }
+    if {[llength $chained] > 0} {
+        remove_buffers {*}$chained
+    }
+    puts "repair: [llength $chained] chained buffers removed"
+    return [llength $chained]
+}
+
+# -----------------------------------------------------------------------------
 # Stage databases
 # -----------------------------------------------------------------------------
 proc open_netlist {netlist} {
