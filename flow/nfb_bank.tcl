@@ -181,6 +181,6 @@ set eco_hold_buffer_percent 5
 # SLVT delay cells keep the most of their slow-corner delay at the fast corner.
 set eco_hold_cell           HB1xp67
 set eco_hold_vt             SLVT
-# Scan enable branch of run bank_r2 whose existing wiring stops a new router session
-# (DRT-1231 at u_window/g_entry[0].tags_store[32] SE); names differ by database.
-set eco_reroute_nets        {net7853}
+# Nets whose existing wiring stops a new router session (DRT-1231); names
+# differ by database.
+set eco_reroute_nets        {}

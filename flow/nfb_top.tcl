@@ -172,6 +172,11 @@ set clock_balance_ps     20
 # -----------------------------------------------------------------------------
 # Routing and fill
 # -----------------------------------------------------------------------------
+# Layers are assigned by wire resistance, so that the spine's long nets leave
+# M2 to M4. Assigned by congestion alone, a partition's offer took 218 ps on
+# one segment to the far lane, and the same tree read -163.5 ps at global
+# route against -22.4 ps (top_t20, top_t21).
+set global_route_options {-resistance_aware}
 set route_end_iteration  64
 set filler_cells         {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5}
 
