@@ -47,11 +47,13 @@ set sync_first_stages    {*_sync[./]meta* *_sync[./]stage\[0\]*}
 # Floorplan
 # -----------------------------------------------------------------------------
 # Core from 54% of standard cells and macros over the core at the first
-# synthesis, kept at the plan's 112 x 98 um proportion. Set core_size to
-# freeze the outline.
+# synthesis, kept at the plan's 112 x 98 um proportion. core_size freezes
+# the outline at the one that the top's floorplan holds (119.664 x 104.76 um
+# with the margin): left to follow synthesis, it grew to 120.528 x 105.84 um
+# in bank_r5.
 set core_utilization 0.54
 set core_aspect      [expr {98.0 / 112.0}]
-set core_size        {}
+set core_size        {117.504 102.6}
 set core_margin      1.08
 set signal_layers    {M2 M6}
 set clock_layers     {M4 M6}
@@ -174,6 +176,8 @@ set filler_cells                {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER
 # -----------------------------------------------------------------------------
 # ECO on the routed level
 # -----------------------------------------------------------------------------
+# Fill and hand-off files start from the ECO's database.
+set finish_from             eco
 set eco_setup_margin_ps     5
 set eco_setup_moves         {vt_swap sizeup swap}
 set eco_hold_margin_ps      4
