@@ -195,6 +195,10 @@ utl::redirectFileEnd
 # which clocked that half's registers 110 ps ahead of the other's (top_t19).
 # Every buffer and inverter on a clock net is kept as built. The gates are
 # left free, since repair must be able to buffer the nets into their enables.
+# global_connect passes over cells that are kept, so the tree's cells are tied
+# to the supplies first: in bank_r6 and top_t21, 415 and more were left on no
+# supply net.
+global_connect
 set clock_cells {}
 set nets {}
 foreach port $clock_ports {
