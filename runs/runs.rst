@@ -41,6 +41,11 @@ top_dp18               258aa3a   detail place  -161.8    -490.0       -16.7     
 top_st18               258aa3a   stitch        -58.1     -543.0       -13.2      n/a       n/a    62,081      top_place_3.rst
 top_cts18              none      clock tree    -24.0     -209.2       6.6        n/a       n/a    68,801      top_place_3.rst
 top_gr18               none      global route  -83.5     -9,371.1     -16.8      0         n/a    69,541      top_place_3.rst
+top_st19               ac4fb8e   stitch        -30.0     -767.9       -35.5      n/a       n/a    62,111      top_route_2.rst
+top_cts19              ac4fb8e   clock tree    -65.5     -3,238.3     7.3        n/a       n/a    68,808      top_route_2.rst
+top_gr19               ac4fb8e   global route  -119.8    -9,022.8     -5.7       0         n/a    69,688      top_route_2.rst
+top_cts20              499fe73   clock tree    -27.4     -430.6       7.4        n/a       n/a    68,789      top_route_2.rst
+top_gr21               e0fa588   global route  -9.0      -191.8       4.3        0         n/a    69,127      top_route_2.rst
 top_r2_cts             71d762d   clock tree    -304.4    -80,347.2    4.7        n/a       n/a    81,466      top_route_1.rst
 top_r2_groute          71d762d   global route  -343.4    -145,429.1   -16.0      0         n/a    82,976      top_route_1.rst
 top_r2                 71d762d   final         -322.2    -156,571.0   -15.5      0         0      82,976      top_route_1.rst
@@ -51,4 +56,8 @@ bank_r1                8563d4f   final         -31.5     -3,742.1     -21.1     
 bank_r2                c1c344e   final         -23.8     -2,395.7     -20.7      0         0      32,197      bank_route_1.rst
 bank_r3_groute         5735b22   global route  -25.1     -284.3       -35.3      0         n/a    32,009      bank_route_1.rst
 bank_r3                5735b22   final         -29.4     -2,836.8     -31.1      0         0      32,009      bank_route_1.rst
+bank_r4                none      final         -22.9     -2,586.4     -18.6      0         0      33,929      bank_route_2.rst
+bank_r4_eco            none      ECO trial     -16.4     -251.7       4.1        n/a       0      33,930      bank_route_2.rst
+bank_r5                ac4fb8e   final         -25.2     -2,030.9     2.6        0         0      35,369      bank_route_2.rst
+bank_r6                a5defda   final         -26.6     -2,107.9     4.8        0         0      35,162      bank_route_2.rst
 =====================  ========  ============  ========  ===========  =========  ========  =====  ==========  =======================

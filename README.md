@@ -19,20 +19,17 @@ and register description in `doc/interface.rst`, and the run records in
 
 The design is **not signed off**. The RTL is frozen at commit 258aa3a: from
 there on an RTL change needs a reason from a run's report, a review finding
-or a failing test, named in its commit. The outline that the runs support is
-600 x 240 um for the block, with the four partitions of 119.66 x 104.76 um
-(53.8% utilization at their floorplan, 58.2% routed in `bank_r3`) in a row along its
-north edge; global route of the top uses at most 27.2% of any layer's tracks
-(`top_gr17`). The bank has
-been taken through scan stitching, clock tree, routing and GDS three times;
-its latest sign-off run (`bank_r3`) fails slack at its pin registers,
-electrical (a scan input without a port buffer) and IR, which stand in
-`signoff/pending`. The top's steering was rebuilt around its registers, and
-its stitched placement (`top_st17`) is at -13.8 ps. The top has been routed
-to GDS once, on an older netlist (`top_r2`, 0 router violations), with a
-whole sign-off run that fails slack, clocks and others; its clock tree pads
-the top's registers to the partitions' latency. Every open item stands in
-`signoff/pending` with its figure.
+or a failing test, named in its commit. The block outline is 600 x 240 um,
+with the four partitions frozen at 119.66 x 104.76 um (54.6% utilization at
+their floorplan in `bank_r6`) in a row along its north edge. The partition's
+sixth pass (`bank_r6`, commit a5defda) was built by `make` to GDS, and a
+whole sign-off run on it is recorded in `runs/signoff.csv`. It fails slack (setup
+-26.6 ps in the window merge), electrical (slew at 25 window pins) and
+clocks (one port register 2 ps outside its band), which stand in
+`signoff/pending`. The top's frozen netlist was taken through the clock
+trunk and global route by wire resistance to -9.0 ps with no overflow
+(`top_gr21`); see `runs/top_route_2.rst` for its routed state and sign-off
+run. Every open item stands in `signoff/pending` with its figure.
 
 The table below gives the targets of the specification against the measured
 results, with the run and commit of each figure.
@@ -45,20 +42,20 @@ results, with the run and commit of each figure.
 | Line and branch coverage of the RTL | at least 90% | 100%, 100% (one exclusion) | `make coverage`, d3c8c75 |
 | Bank setup WNS at placement, slow | at least -42 ps | 0.0 ps | `bank_r1_place`, 07a3a70 |
 | Top setup WNS at placement, slow | at least -42 ps | -13.8 ps after scan stitching (functional paths met at detailed placement); frozen RTL -18.6 ps at detailed placement, -58.1 ps after stitching from a scan link load | `top_st17`, d3c8c75; `top_dp18`, `top_st18`, 258aa3a |
-| Bank setup / hold after routing | at least 0 | -23.8 ps / -27.2 ps | `bank_r2` sign-off run, c1c344e |
-| Bank clock pin slew, TT | at most 60 ps | 49.3 ps (`bank_r2`: 99.8 ps) | `bank_r3`, 5735b22 |
+| Bank setup / hold after routing | at least 0 | -26.6 ps / +4.8 ps | `bank_r6` sign-off run, a5defda |
+| Bank clock pin slew, TT | at most 60 ps | 28.0 ps | `bank_r6` sign-off run, a5defda |
 | Top setup / hold after routing | at least 0 | -671.0 ps / -521.9 ps (flow's own report -322.2 / -15.5 ps) | `top_r2` sign-off run and flat timing, d8e0556 netlist, 71d762d scripts |
 | Clock insertion / skew across the hierarchy, slow | at most 595 ps / 100 ps | 1,012.7 ps / 589.6 ps | `make top-clock-check` on `top_r2` |
 | Top IR drop, routed, virus estimate | 1.9% | 4.66% VDD, 4.21% VSS (estimate) | `ir.tcl` on `top_r2` |
 | Bank clock skew, slow | at most 80 ps | 52.3 ps | `make bank-clock-check` on `bank_r2`, c1c344e |
 | Bank cells (own) | about 26,000 | 26,332 at first synthesis | `runs/sizing.rst`, 8d1834f |
 | Top cells (own) | about 18,000 | 41,422 at first synthesis | `runs/sizing.rst`, 76c1e7a |
-| Bank utilization at floorplan | 54% | 53.8% | `bank_w10_dp`, 8d1834f |
-| SLVT share, bank | at most 28% | 3.4% | `bank_r1`, 8563d4f |
-| Bank IR drop, routed | 0.5% | 0.622% VDD, 0.643% VSS (estimate) | `bank_r2` sign-off run, c1c344e |
+| Bank utilization at floorplan | 54% | 54.6% on the frozen outline | `bank_r6`, a5defda |
+| SLVT share, bank | at most 28% | 7.4% | `make bank-utilization-check` on `bank_r6`, a5defda |
+| Bank IR drop, routed | 0.5% | 0.325% VDD, 0.302% VSS (estimate) | `bank_r6` sign-off run, a5defda |
 | Top IR drop on the floorplan grid | 1.9% | 0.60% floorplan, 1.49% VDD and 1.57% VSS on the placed cells (estimate) | `runs/top_ir_1.rst`, placement of `top_dp15` on the grid of this commit |
 | Top mutants caught, all / control | 26 of 30 / 14 of 20 | 26 of 30 / 15 of 20 | `runs/mutants.rst`, b860583 |
-| Bank mutants caught, all / control | 26 of 30 / 14 of 20 | 26 of 30 / 17 of 20 | `runs/mutants.rst`, 84351e2 |
+| Bank mutants caught, all / control | 26 of 30 / 14 of 20 | 27 of 30 / 17 of 20 | `bank_r6` sign-off run, a5defda |
 
 ## Build and test
 
