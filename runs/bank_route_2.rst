@@ -144,4 +144,6 @@ clocks        ``u_invalidate/requested`` clocked 43.7 ps ahead of the mean
 The rows for electrical and clocks were added to ``signoff/pending`` after
 the run had started, so it reported them as failures rather than open
 items. The project's utilization check on the same database reads 60.7%
-and an SLVT share of 7.4% (limit 28%).
+and an SLVT share of 7.4% (limit 28%). Its clock check reads insertion from
+193.2 to 255.8 ps at the slow corner over 3,000 flops, 62.6 ps of skew
+against 80 ps.

@@ -47,7 +47,7 @@ results, with the run and commit of each figure.
 | Top setup / hold after routing | at least 0 | -671.0 ps / -521.9 ps (flow's own report -322.2 / -15.5 ps) | `top_r2` sign-off run and flat timing, d8e0556 netlist, 71d762d scripts |
 | Clock insertion / skew across the hierarchy, slow | at most 595 ps / 100 ps | 1,012.7 ps / 589.6 ps | `make top-clock-check` on `top_r2` |
 | Top IR drop, routed, virus estimate | 1.9% | 4.66% VDD, 4.21% VSS (estimate) | `ir.tcl` on `top_r2` |
-| Bank clock skew, slow | at most 80 ps | 52.3 ps | `make bank-clock-check` on `bank_r2`, c1c344e |
+| Bank clock skew, slow | at most 80 ps | 62.6 ps (193.2 to 255.8 ps) | `make bank-clock-check` on `bank_r6`, a5defda |
 | Bank cells (own) | about 26,000 | 26,332 at first synthesis | `runs/sizing.rst`, 8d1834f |
 | Top cells (own) | about 18,000 | 41,422 at first synthesis | `runs/sizing.rst`, 76c1e7a |
 | Bank utilization at floorplan | 54% | 54.6% on the frozen outline | `bank_r6`, a5defda |
@@ -86,12 +86,20 @@ project needs, not part of the repository.
 
 ## Open items
 
-- The frozen netlist of the top has been taken through the clock trunk and
-  global route (`top_gr18`, -83.5 ps, no overflow) but not yet routed or
-  signed off; see `runs/top_place_3.rst`.
-- The top's routed run (`top_r2`) is of an older netlist and tree; its
-  insertion (1,012.7 ps) and IR (4.66%) figures stand until the next routed
-  run, which will have the trunk and the reworked grid (1.49% placed,
-  estimate; `runs/top_ir_1.rst`).
-- The bank's sign-off run (`bank_r3`) fails slack (pin registers), electrical
-  (scan input port buffer) and IR; see `runs/bank_route_1.rst`.
+- The bank (`bank_r6`) misses setup by 26.6 ps in the window merge, from the
+  lane pin registers into the entry masks. The routed ECO mended hold but
+  lost 4.8 ps of setup in rerouting, since its repair judges the old wires;
+  see `runs/bank_route_2.rst`. Slew at 25 window pins and one port
+  register's clock offset are also open.
+- The bank's inputs now hold for 25 ps after the mean clock arrival (Port
+  Budgets 2.3). The top must meet that, which flat timing across the
+  hierarchy checks.
+- The top's routed state and its sign-off run are recorded in
+  `runs/top_route_2.rst`. Its tree still spreads the top's registers over
+  about 134 ps at the slow corner (364 to 498 ps), which the trunk was meant
+  to narrow.
+- In the last top run that reached the `rtl` check (`top_r2`), 617 registers
+  of the RTL had no partner in the netlist (among them the grant arbiters'
+  age bits and reset stages), and the next states of the registers behind
+  them differed. Registers merged by synthesis are the suspected cause; not
+  yet analysed.
