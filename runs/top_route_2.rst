@@ -1,0 +1,68 @@
+.. ----------------------------------------------------------------------------
+.. top_route_2.rst  Frozen netlist of the top routed with the clock trunk
+.. ----------------------------------------------------------------------------
+
+=============================
+Top level, frozen netlist
+=============================
+
+Runs ``top_t19`` to ``top_t21`` take the frozen RTL (258aa3a) of the top
+through synthesis, placement, scan stitching, the clock trunk and routing,
+with the power grid of b3effde, on the partition views of ``bank_r4`` (same
+outline and pins as the final partition). Timing is at the slow corner with
+5% derate and 25 ps uncertainty, hold at the fast corner, propagated clocks
+from the tree on. The flow's own figures follow.
+
+Front end and clock tree (top_t19)
+==================================
+
+Stage scripts of commit ac4fb8e, eight threads.
+
+==================  ========  ==========  =========  ===========================================
+Stage               WNS (ps)  TNS (ns)    Hold (ps)  Note
+==================  ========  ==========  =========  ===========================================
+synthesis                                            50,493 cells
+detail place        -216.2    -0.87       -35.6      61,381 cells; partition scan-port paths
+stitch              -30.0     -0.77       -35.5      62,111 cells
+clock tree          -187.7    -41.9       -45.1      before repair
+repaired            -65.5     -3.24       7.3        68,808 cells; pop register into a free count
+global route        -162.3    -39.7       -50.1      no overflow
+repaired            -119.8    -9.02       -5.7       69,688 cells; partition offer into a grant arbiter
+==================  ========  ==========  =========  ===========================================
+
+Two causes stood out in the repaired tree's worst path. Setup repair had moved
+one half of the trunk (from ``clkbuf_trunk_root`` through
+``clkbuf_trunk_root1``) to SLVT, so the registers on that half were clocked
+about 110 ps ahead of those on the other. The capture register of the worst
+path sat on the fast half and its launch register on the slow one. Repair
+had also strung four rebuffers, each driving the next alone, after the pop
+register (74 ps). At global route the worst path ran from ``u_bank0``'s offer
+to lane 7's grant arbiter, with 217.8 ps in one repeater's wire: the net was
+assigned to M2 to M4 by congestion alone.
+
+The tree stage now sets every buffer and inverter on a clock net out of
+repair's reach, and setup repair takes out strings of its own rebuffers and
+repairs again (commit 499fe73). The clock gates stay free, since repair must
+buffer the nets into their enables: with the gates fixed too, repair stopped
+on ``u_pool/write_any`` (RSZ-3006). Global route of the top assigns layers by
+wire resistance (commit e0fa588). ``top_t19`` was stopped at detailed routing.
+
+Clock tree and global route again (top_t20, top_t21)
+====================================================
+
+``top_t20`` reran the tree stage of commit 499fe73 on the stitched database of
+``top_t19``, and its global route by congestion alone. ``top_t21`` took the
+tree of ``top_t20`` through global route by wire resistance.
+
+==============================  ========  ==========  =========  ================================
+Stage                           WNS (ps)  TNS (ns)    Hold (ps)  Note
+==============================  ========  ==========  =========  ================================
+clock tree repaired, top_t20    -27.4     -0.43       7.4        68,789 cells; four rebuffers out
+global route, top_t20           -163.5    -46.2       -41.4      congestion only; stopped
+global route, top_t21           -22.4     -0.94       2.4        by wire resistance, no overflow
+repaired, top_t21               -9.0      -0.19       4.3        69,127 cells
+==============================  ========  ==========  =========  ================================
+
+Global route by wire resistance took 6 min 43 s against 1 min 37 s, and left
+26.8% of M2, 20.4% of M3, 23.1% of M4, 11.3% of M5, 23.8% of M6 and 4.7% of
+M7 in use.
