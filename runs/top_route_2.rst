@@ -66,3 +66,17 @@ repaired, top_t21               -9.0      -0.19       4.3        69,127 cells
 Global route by wire resistance took 6 min 43 s against 1 min 37 s, and left
 26.8% of M2, 20.4% of M3, 23.1% of M4, 11.3% of M5, 23.8% of M6 and 4.7% of
 M7 in use.
+
+Detailed routing (top_t21)
+==========================
+
+The first detailed route of ``top_t21`` (eight threads) ran beside the
+partition's routed ECO (14.8 GB) and was stopped by the kernel's
+out-of-memory handler 1 h 32 min in, at 32.6 GB, during its second pass. The
+second was started alone on twelve threads with the router capped at three
+passes (``route_end_iteration`` 2 in a run-time copy of the settings), so
+that a GDS of the top would exist, however dirty, and peaked at 36.0 GB.
+Its violations went from 35,479 after the first pass to 7,738 after the
+second, and the third was still running when this record was written. Fill,
+extraction, GDS and the sign-off run of the routed top had not been made.
+The committed settings keep the full 64 passes.

@@ -28,8 +28,10 @@ whole sign-off run on it is recorded in `runs/signoff.csv`. It fails slack (setu
 clocks (one port register 2 ps outside its band), which stand in
 `signoff/pending`. The top's frozen netlist was taken through the clock
 trunk and global route by wire resistance to -9.0 ps with no overflow
-(`top_gr21`); see `runs/top_route_2.rst` for its routed state and sign-off
-run. Every open item stands in `signoff/pending` with its figure.
+(`top_gr21`); its detailed routing was not finished in this pass, so the
+top's last sign-off run is still that of the older `top_r2`
+(`runs/top_route_2.rst`). Every open item stands in `signoff/pending` with
+its figure.
 
 The table below gives the targets of the specification against the measured
 results, with the run and commit of each figure.
@@ -94,8 +96,9 @@ project needs, not part of the repository.
 - The bank's inputs now hold for 25 ps after the mean clock arrival (Port
   Budgets 2.3). The top must meet that, which flat timing across the
   hierarchy checks.
-- The top's routed state and its sign-off run are recorded in
-  `runs/top_route_2.rst`. Its tree still spreads the top's registers over
+- The frozen top netlist has no finished detailed route, GDS or sign-off
+  run yet; a route capped at three passes had 7,738 violations after its
+  second (`runs/top_route_2.rst`). Its tree still spreads the top's registers over
   about 134 ps at the slow corner (364 to 498 ps), which the trunk was meant
   to narrow.
 - In the last top run that reached the `rtl` check (`top_r2`), 617 registers
