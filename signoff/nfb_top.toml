@@ -85,10 +85,10 @@ reason = "configuration and status words held stable from the request to the ack
 # Scan and power
 # =============================================================================
 [[inserted]]
-hold   = { scan_en = 0, test_mode = 0 }
-ports  = ["scan_in*", "scan_out*", "u_bank*/scan_in*"]
+hold   = { scan_en = 0, test_mode = 0, "u_bank*/scan_in*" = 0 }
+ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
-reason = "scan flops are swapped in after synthesis and the chains are stitched after placement, which also drives the partitions' scan inputs from the top's chains"
+reason = "scan flops are swapped in after synthesis and the chains are stitched after placement, which also drives the partitions' scan inputs from the top's chains; a partition's scan input is read only while scan_en shifts, so in the functional mode it is held like scan_en, and the shift simulation checks the chains through it"
 
 [power]
 workload = "test=workload"

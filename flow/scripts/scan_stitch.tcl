@@ -202,6 +202,9 @@ proc trace_chain {k} {
             }
             block {
                 set inst   [$object getInst]
+                if {[llength $flops] > 0 && [is_first_stage [lindex $flops end]]} {
+                    utl::error FLW 821 "chain $k enters [$inst getName]/[[$object getMTerm] getName] from the synchronizer first stage [lindex $flops end]"
+                }
                 set record [dict get $::block_chains [[$inst getMaster] getName] [[$object getMTerm] getName]]
                 foreach name [dict get $record flops] {
                     lappend flops [plain_name [$inst getName]]/$name
@@ -293,6 +296,22 @@ proc nearest {flops point {skip_first_stages 0}} {
         incr index
     }
     return $best
+}
+
+# A synchronizer's first stage must not end a segment: it would feed the
+# next segment's flop or a partition's scan input beside its second stage.
+# The last flop that is no first stage is moved to the end.
+proc end_off_first_stage {order} {
+    set last [expr {[llength $order] - 1}]
+    set keep $last
+    while {$keep >= 0 && [is_first_stage [[lindex $order $keep 0] getName]]} {
+        incr keep -1
+    }
+    if {$keep >= 0 && $keep < $last} {
+        set moved [lindex $order $keep]
+        set order [linsert [lreplace $order $keep $keep] end $moved]
+    }
+    return $order
 }
 
 proc input_loads {net} {
@@ -756,7 +775,8 @@ dict for {clock flops} $flops_by_clock {
                 set shortest $pin_wire
             }
         }
-        dict set chains $k outward  [concat $first [lrange $loop 0 [expr {$best_cut - 1}]]]
+        # The outward part ends at the partition's scan input.
+        dict set chains $k outward  [end_off_first_stage [concat $first [lrange $loop 0 [expr {$best_cut - 1}]]]]
         dict set chains $k homeward [concat [lrange $loop $best_cut end] $last]
     }
 }
@@ -811,16 +831,7 @@ for {set k 0} {$k < $chain_count} {incr k} {
         lappend order {*}[lreverse [serpentine $homeward $exit $scan_band_height]]
     }
 
-    # A synchronizer's first stage must not end the segment.
-    set last [expr {[llength $order] - 1}]
-    set keep $last
-    while {$keep >= 0 && [is_first_stage [[lindex $order $keep 0] getName]]} {
-        incr keep -1
-    }
-    if {$keep >= 0 && $keep < $last} {
-        set moved [lindex $order $keep]
-        set order [linsert [lreplace $order $keep $keep] end $moved]
-    }
+    set order [end_off_first_stage $order]
 
     lassign [link_flops $k $order [dict get $chains $k head_net] $entry] net wire position
     set wire [expr {$wire + [distance $position $exit]}]
