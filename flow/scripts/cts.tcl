@@ -176,6 +176,11 @@ foreach entry $sram_clocks {
 # -----------------------------------------------------------------------------
 # Propagated clocks, legal placement and repair
 # -----------------------------------------------------------------------------
+# global_connect passes over cells that are kept from repair below, so the
+# tree's cells are tied to the supplies here: in bank_r6 and top_t21, 415
+# and more were left on no supply net. It must come before the parasitics
+# are estimated, since a netlist change after them stops repair (EST-0104).
+global_connect
 read_constraints 1
 set_wire_rc -clock -layer $cts_wire_layer
 estimate_parasitics -placement
@@ -195,10 +200,8 @@ utl::redirectFileEnd
 # which clocked that half's registers 110 ps ahead of the other's (top_t19).
 # Every buffer and inverter on a clock net is kept as built. The gates are
 # left free, since repair must be able to buffer the nets into their enables.
-# global_connect passes over cells that are kept, so the tree's cells are tied
-# to the supplies first: in bank_r6 and top_t21, 415 and more were left on no
-# supply net.
-global_connect
+# The tree's cells were tied to the supplies above, before the parasitics
+# were estimated.
 set clock_cells {}
 set nets {}
 foreach port $clock_ports {
