@@ -77,6 +77,73 @@ second was started alone on twelve threads with the router capped at three
 passes (``route_end_iteration`` 2 in a run-time copy of the settings), so
 that a GDS of the top would exist, however dirty, and peaked at 36.0 GB.
 Its violations went from 35,479 after the first pass to 7,738 after the
-second, and the third was still running when this record was written. Fill,
-extraction, GDS and the sign-off run of the routed top had not been made.
-The committed settings keep the full 64 passes.
+second; it ended with the session during its third pass, so fill,
+extraction, GDS and the sign-off run of the routed top were not made. The
+committed settings keep the full 64 passes.
+
+Scan segment patch and logic checks (top_t21)
+=============================================
+
+The sign-off command's logic checks were run (``--only``, on a run-time copy
+of the configuration pointing at ``top_t21``'s global-route database, whose
+netlist detailed routing does not change) before the route was started
+again. ``crossings`` failed: the ring clock's chain 8 entered
+``u_bank0/scan_in[2]`` from ``u_ring_head``'s ``g_config.u_ack_sync.meta``,
+so that the first stage fed the partition's pin beside its second stage.
+The stitching kept first stages off the end of a chain but not off the end
+of the segment that runs into a partition. ``rtl`` and ``equiv`` stopped
+before they ran: signoff 1.6d reads ``[[inserted]]`` ports as ports of the
+level only, and rejected ``u_bank*/scan_in*``.
+
+Commit 27f1a1a applies the rule to the segment into each partition and stops
+the stage (FLW-0821) where a chain enters a partition from a first stage; the
+partitions' scan inputs are held at 0 beside ``scan_en`` in the top's
+comparison. On ``top_t19``'s placement the new stitching orders
+``u_ack_sync.meta``, ``u_ack_sync.q``, ``u_bank0/scan_in[2]``; a copy of the
+script without the rule stops there with FLW-0821.
+
+``top_t21``'s global-route database was patched to the same order by a
+one-off script that swaps the two flops' scan inputs and the partition pin's
+net and routes the three nets again globally (incremental global route),
+and the chain report was changed to match. The patched database then gave:
+
+==========  ======  ========================================================
+Check       Result  Note
+==========  ======  ========================================================
+crossings   pass    7 of 7 items
+rtl         pass    6 of 6 items, 235 s, compared with the partitions' scan
+                    inputs held at 0
+equiv       pass    6 of 6 items
+gatesim     pass    20 of 20 items, 766 s (synthesized and patched netlist)
+structure   pass    6 of 6 items
+design      pass    14 of 14 items
+size        pass    2 of 2 items, 50,493 synthesized cells
+placement   pass    4 of 4 items
+macros      pass    11 of 11 items
+==========  ======  ========================================================
+
+The project's scan shift simulation passed all nine chains on the patched
+netlist with the partition's stitched netlist (``bank_r6``): 4,968 bits
+through each clk chain and 836 through the ring chain. The 617 RTL registers
+without a partner that ``top_r2`` showed are gone on the frozen netlist.
+
+Detailed routing with the full passes (top_t21)
+===============================================
+
+The patched database was routed with the committed settings (64 passes).
+The first full route (twelve threads, trunk
+at twice the width and spacing on M5 and M6) went from 29,232 violations after
+the first pass to 7,158, 5,762, 290 and 256, and then stalled: 203 after the
+tenth pass, 198 of them breaks of M5's rectangles-only rule on the trunk's
+own nets (``clknet_trunk_*``, notches of about 24 x 27 nm where the wide wire
+meets a via) and 4 spacing faults where the wide nets enter the partitions'
+clock pins beside their blockage. At three to four minutes a pass the
+remaining 54 passes would not have cleared them, and the route was stopped
+1 h 58 min in.
+
+The trunk's rule is now twice the spacing at the default width, and the nets
+into a partition's clock pin take none (``clock_trunk.tcl``). The parasitics
+estimated at global route took the layers' default widths in any case. The
+global-route database was patched to that rule (16 nets spaced, 4 without a
+rule) and routed again.
+

@@ -183,18 +183,32 @@ foreach leaf $trunk_leaves {
 }
 
 # -----------------------------------------------------------------------------
-# Wide wires
+# Spaced wires
 # -----------------------------------------------------------------------------
+# The trunk keeps twice the spacing on its layers at the default width. At
+# twice the width its M5 wires met vias and pins in notches that broke the
+# layer's rectangles-only rule, which the router could not clear (198 of 203
+# violations after ten passes, top_t21), and the wide nets into the
+# partitions' clock pins broke spacing to the partitions' blockage. Nets
+# that reach a partition's pin take no rule.
 set rule_widths   {}
 set rule_spacings {}
 foreach layer_name $clock_trunk_layers {
     set layer [[ord::get_db_tech] findLayer $layer_name]
-    lappend rule_widths $layer_name [expr {2.0 * [$layer getWidth] / $trunk_dbu}]
+    lappend rule_widths $layer_name [expr {1.0 * [$layer getWidth] / $trunk_dbu}]
     lappend rule_spacings $layer_name [expr {2.0 * [$layer getSpacing] / $trunk_dbu}]
 }
 create_ndr -name clock_trunk -width $rule_widths -spacing $rule_spacings
 foreach net [concat [list $trunk_source] $trunk_nets] {
-    assign_ndr -ndr clock_trunk -net [$net getName]
+    set to_block 0
+    foreach iterm [$net getITerms] {
+        if {[[[$iterm getInst] getMaster] isBlock]} {
+            set to_block 1
+        }
+    }
+    if {!$to_block} {
+        assign_ndr -ndr clock_trunk -net [$net getName]
+    }
 }
 
 # -----------------------------------------------------------------------------

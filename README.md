@@ -101,8 +101,7 @@ project needs, not part of the repository.
   second (`runs/top_route_2.rst`). Its tree still spreads the top's registers over
   about 134 ps at the slow corner (364 to 498 ps), which the trunk was meant
   to narrow.
-- In the last top run that reached the `rtl` check (`top_r2`), 617 registers
-  of the RTL had no partner in the netlist (among them the grant arbiters'
-  age bits and reset stages), and the next states of the registers behind
-  them differed. Registers merged by synthesis are the suspected cause; not
-  yet analysed.
+- The top's logic checks (`rtl`, `equiv`, `gatesim`, `crossings`,
+  `structure`) pass on the frozen netlist of `top_t21` after its scan patch
+  (sign-off command with `--only` on its global-route database,
+  `runs/top_route_2.rst`); the 617 unpaired registers of `top_r2` are gone.
