@@ -147,3 +147,54 @@ estimated at global route took the layers' default widths in any case. The
 global-route database was patched to that rule (16 nets spaced, 4 without a
 rule) and routed again.
 
+The second full route (fourteen threads, peak 37.5 GB) ended clean after
+eight passes in 2 h 04 min: 28,345, 6,689, 5,293, 297, 28, 4 and 0
+violations, 1,455,305 um of wire. Fill, extraction and GDS followed (the
+stage's own report: setup -86.4 ps, TNS -9.77 ns at SS, hold -7.1 ps at FF,
+69,127 cells). The tree's kept cells of this database predate commit
+4635982, so their supply pins were tied to the supplies on the final
+database by a one-off script (1,812 cells, 0 pins left open), and the GDS
+was streamed again with the partition GDS of ``bank_r6``.
+
+Sign-off checks on the routed top (top_t21)
+===========================================
+
+A run of the sign-off command with ``--only`` on the final database (corners,
+parasitics, slack, clocks, electrical, crossings, equiv, grid, placement,
+structure; not a whole run, and not recorded):
+
+===========  ======  =======================================================
+Check        Result  Figure
+===========  ======  =======================================================
+equiv        pass    6 of 6 items
+crossings    pass    7 of 7 items
+structure    pass    6 of 6 items
+placement    pass    4 of 4 items
+grid         pass    7 of 7 items (the tied tree cells included)
+parasitics   pass    3 of 3 items
+corners      pass    11 of 11 items
+slack        fail    setup -85.3 ps at SS from the input ``l1_miss_ready``
+                     into a clock gate's enable in ``u_miss_port`` (430 of
+                     18,697 endpoints, -9.29 ns in all); output setup -29.9
+                     ps at ``lane_beat_data[242]`` (52 of 2,158); hold -9.3
+                     ps at FF and -1.7 ps at TT from ``lane_req_node[69]``
+                     (5 and 2 endpoints), both modes
+electrical   fail    slew up to 0.555 ns against 0.32 ns at the input
+                     buffers of the L1 ports (530 pins at SS, 99 at TT, 93
+                     at FF), both modes
+===========  ======  =======================================================
+
+The L1 ports sit on the north edge between the partitions, and their input
+buffers were placed by the logic they feed, about 135 um south
+(``l1_miss_ready`` at y = 239.6 um, its buffer ``input619`` at y = 104.2
+um): each port drives that wire alone (45.9 fF, 378 ps of slew), which sets
+both the worst setup path and the slew misses. The next pass places the
+top's input buffers at their pins, as the partition's flow does. The flow's
+report of the clock skew between the top's steering registers and the
+partitions' clock pins is 266.7 ps at SS (source 442.6 ps, partition pin
+190.2 ps), against which the partition's own insertion delay of about 200
+to 256 ps adds on.
+
+The layout picture ``nfb_top_route.png`` is of this database, the partitions
+drawn as their abstracts.
+

@@ -27,11 +27,15 @@ whole sign-off run on it is recorded in `runs/signoff.csv`. It fails slack (setu
 -26.6 ps in the window merge), electrical (slew at 25 window pins) and
 clocks (one port register 2 ps outside its band), which stand in
 `signoff/pending`. The top's frozen netlist was taken through the clock
-trunk and global route by wire resistance to -9.0 ps with no overflow
-(`top_gr21`); its detailed routing was not finished in this pass, so the
-top's last sign-off run is still that of the older `top_r2`
-(`runs/top_route_2.rst`). Every open item stands in `signoff/pending` with
-its figure.
+trunk, global route and a clean detailed route to GDS (`top_t21`, with a
+scan patch and the trunk's wire rule changed on its global-route database,
+`runs/top_route_2.rst`). The sign-off command's timing, logic and grid
+checks were run on it with `--only`: equiv, crossings, structure, grid,
+parasitics and corners pass; slack (setup -85.3 ps from an L1 input port)
+and electrical (slew at the L1 ports' input buffers) fail. A whole sign-off
+run of the routed top is not made yet, so the top's last recorded run is
+still that of the older `top_r2`. Every open item stands in
+`signoff/pending` with its figure.
 
 The table below gives the targets of the specification against the measured
 results, with the run and commit of each figure.
@@ -46,7 +50,7 @@ results, with the run and commit of each figure.
 | Top setup WNS at placement, slow | at least -42 ps | -13.8 ps after scan stitching (functional paths met at detailed placement); frozen RTL -18.6 ps at detailed placement, -58.1 ps after stitching from a scan link load | `top_st17`, d3c8c75; `top_dp18`, `top_st18`, 258aa3a |
 | Bank setup / hold after routing | at least 0 | -26.6 ps / +4.8 ps | `bank_r6` sign-off run, a5defda |
 | Bank clock pin slew, TT | at most 60 ps | 28.0 ps | `bank_r6` sign-off run, a5defda |
-| Top setup / hold after routing | at least 0 | -671.0 ps / -521.9 ps (flow's own report -322.2 / -15.5 ps) | `top_r2` sign-off run and flat timing, d8e0556 netlist, 71d762d scripts |
+| Top setup / hold after routing | at least 0 | -85.3 ps / -9.3 ps (sign-off command, `--only` run) | `top_t21`, frozen netlist 258aa3a, scan patch and trunk rule of 27f1a1a and 0ac5055 |
 | Clock insertion / skew across the hierarchy, slow | at most 595 ps / 100 ps | 1,012.7 ps / 589.6 ps | `make top-clock-check` on `top_r2` |
 | Top IR drop, routed, virus estimate | 1.9% | 4.66% VDD, 4.21% VSS (estimate) | `ir.tcl` on `top_r2` |
 | Bank clock skew, slow | at most 80 ps | 62.6 ps (193.2 to 255.8 ps) | `make bank-clock-check` on `bank_r6`, a5defda |
@@ -96,11 +100,11 @@ project needs, not part of the repository.
 - The bank's inputs now hold for 25 ps after the mean clock arrival (Port
   Budgets 2.3). The top must meet that, which flat timing across the
   hierarchy checks.
-- The frozen top netlist has no finished detailed route, GDS or sign-off
-  run yet; a route capped at three passes had 7,738 violations after its
-  second (`runs/top_route_2.rst`). Its tree still spreads the top's registers over
-  about 134 ps at the slow corner (364 to 498 ps), which the trunk was meant
-  to narrow.
+- The routed top (`top_t21`) misses setup by 85.3 ps and slew at its L1
+  ports, whose input buffers lie about 135 um from the pins; it has no whole
+  sign-off run yet. The flow reads 266.7 ps of clock skew at SS between the
+  top's steering registers (442.6 ps) and the partitions' clock pins
+  (190.2 ps).
 - The top's logic checks (`rtl`, `equiv`, `gatesim`, `crossings`,
   `structure`) pass on the frozen netlist of `top_t21` after its scan patch
   (sign-off command with `--only` on its global-route database,
