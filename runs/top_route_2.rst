@@ -198,3 +198,32 @@ to 256 ps adds on.
 The layout picture ``nfb_top_route.png`` is of this database, the partitions
 drawn as their abstracts.
 
+Project checks on the routed top (top_t21)
+==========================================
+
+Run by ``make`` on the sign-off command's netlist and parasitics of the
+``--only`` run above, with the partition's of ``bank_r6``:
+
+=====================  ======  =================================================
+Check                  Result  Figure
+=====================  ======  =================================================
+top-clock-check, SS    fail    insertion 364.9 to 467.7 ps; 62.6 ps inside each
+                               partition, 51.5 ps among the top's 7,745
+                               registers, 102.8 ps across the hierarchy
+                               against 100
+top-clock-check, TT    pass    273.9 to 356.1 ps, 82.1 ps across the hierarchy
+top-clock-check, FF    fail    a top register read at 616.2 ps (352.7 ps of
+                               skew); the run counts 41 registers fewer and
+                               leaves 111 drivers more without parasitics
+                               than at SS and TT, not yet analysed
+flat-timing, func SS   fail    setup -122.2 ps, TNS -33.9 ns; hold met
+flat-timing, func FF   fail    hold -4.0 ps, TNS -4.2 ps; setup met
+top-utilization-check  pass    42.4%, SLVT 6.1% of 69,127 cells
+top-reset-sim          pass    6 control outputs known after reset
+=====================  ======  =================================================
+
+Flat timing across the hierarchy reads setup 37 ps worse than the top alone
+on the partition's views (-122.2 against -85.3 ps); the paths were not read
+in this pass. The shift mode's flat timing had not finished when this record
+was written.
+

@@ -51,7 +51,7 @@ results, with the run and commit of each figure.
 | Bank setup / hold after routing | at least 0 | -26.6 ps / +4.8 ps | `bank_r6` sign-off run, a5defda |
 | Bank clock pin slew, TT | at most 60 ps | 28.0 ps | `bank_r6` sign-off run, a5defda |
 | Top setup / hold after routing | at least 0 | -85.3 ps / -9.3 ps (sign-off command, `--only` run) | `top_t21`, frozen netlist 258aa3a, scan patch and trunk rule of 27f1a1a and 0ac5055 |
-| Clock insertion / skew across the hierarchy, slow | at most 595 ps / 100 ps | 1,012.7 ps / 589.6 ps | `make top-clock-check` on `top_r2` |
+| Clock insertion / skew across the hierarchy, slow | at most 595 ps / 100 ps | 467.7 ps / 102.8 ps (82.1 ps at TT; the FF reading of 616.2 ps is not yet analysed) | `make top-clock-check` on `top_t21` with `bank_r6` |
 | Top IR drop, routed, virus estimate | 1.9% | 4.66% VDD, 4.21% VSS (estimate) | `ir.tcl` on `top_r2` |
 | Bank clock skew, slow | at most 80 ps | 62.6 ps (193.2 to 255.8 ps) | `make bank-clock-check` on `bank_r6`, a5defda |
 | Bank cells (own) | about 26,000 | 26,332 at first synthesis | `runs/sizing.rst`, 8d1834f |
