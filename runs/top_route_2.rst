@@ -224,6 +224,8 @@ top-reset-sim          pass    6 control outputs known after reset
 
 Flat timing across the hierarchy reads setup 37 ps worse than the top alone
 on the partition's views (-122.2 against -85.3 ps); the paths were not read
-in this pass. The shift mode's flat timing had not finished when this record
-was written.
+in this pass. In the shift mode, flat timing meets setup at SS and reads
+hold -4.0 ps at FF, and finds two unconstrained endpoints, the D pins of the
+first stages of the core and ring reset synchronizers (``u_core_reset``,
+``u_ring_reset``); both shift runs fail on them.
 
