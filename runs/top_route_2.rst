@@ -229,3 +229,83 @@ hold -4.0 ps at FF, and finds two unconstrained endpoints, the D pins of the
 first stages of the core and ring reset synchronizers (``u_core_reset``,
 ``u_ring_reset``); both shift runs fail on them.
 
+
+Whole sign-off run (top_t21)
+============================
+
+The sign-off command was run on ``signoff/nfb_top.toml`` as committed, every
+check, both modes, at SS, TT and FF (``--record``, ten parallel checks), on
+the final database of ``top_t21`` with the partition of ``bank_r6``. It
+took 37 minutes and wrote the top's figures to ``signoff.csv``. Its verdict
+is open, not signed off: 26 checks pass, and slack, electrical and levels
+are open, each under its row in ``signoff/pending``.
+
+===========  ======  =======================================================
+Check        Result  Figure
+===========  ======  =======================================================
+lock         pass    2 of 2 items
+size         pass    50,493 synthesized cells
+structure    pass    6 of 6 items
+design       pass    14 of 14 items
+placement    pass    4 of 4 items
+crossings    pass    7 of 7 items
+equiv        pass    6 of 6 items
+bench        pass    14 of 14 items: 8 lane beats and 1.000 fill beat a
+                     cycle, hit latency 10 cycles
+coverage     pass    3 of 3 items
+grid         pass    7 of 7 items
+parasitics   pass    3 of 3 items
+corners      pass    11 of 11 items
+gatesim      pass    20 of 20 items
+power        pass    116.2 mW on ``test=workload`` at TT (each partition
+                     counted at the 17.53 mW of its own run; 71.6 mW of it
+                     in the macros, estimate)
+macros       pass    11 of 11 items
+exceptions   pass    3 of 3 items, 16 exceptions over 524 endpoints
+clocks       pass    16 of 16 items
+constrained  pass    19 of 19 items
+sdc          pass    21 of 21 items
+lvs          pass    7 of 7 items (metal and vias traced to the pins; the
+                     kit has no device deck)
+ir           pass    0.81% VDD (5.68 mV) and 0.82% VSS (5.72 mV) against
+                     1.9%, at the spine under the middle partitions
+                     (x = 296 um, y = 129 um), estimate
+rtl          pass    6 of 6 items
+mutants      pass    2 of 2 items
+routing      pass    6 of 6 items
+drc          pass    3 of 3 items (288 of 1,440 windows)
+goals        pass    3 of 3 items
+slack        open    setup -85.3 ps at SS, l1_miss_ready into a clock
+                     gate enable of ``u_miss_port`` (430 of 18,697
+                     endpoints, -9.29 ns); output setup -29.9 ps at
+                     ``lane_beat_data[242]``; hold -9.3 ps at FF and
+                     -1.7 ps at TT from ``lane_req_node[69]``, both modes
+electrical   open    slew up to 0.555 ns against 0.32 ns at the L1 ports'
+                     input buffers (530 pins at SS, 99 at TT, 93 at FF)
+levels       open    the partition's run (``bank_r6``) is not signed off
+===========  ======  =======================================================
+
+The worst setup path, read from the flow's own timing of the final database:
+the port's modelled driver (BUFx2) takes 183.4 ps into the 45.9 fF of its
+net, which leaves the pin on M7, runs 15 um west on M6 and comes down the
+channel between ``u_bank1`` and ``u_bank2`` on M7 to a buffer 135 um south of
+the pin, with 378 ps of slew at the buffer. The capture is a clock gate,
+whose clock arrives 281.5 ps after the edge, against about 420 ps at the
+registers it gates.
+
+The project's checks were run again by ``make`` on this run's netlist and
+parasitics (with ``bank_r6``'s): the clock check reads the same figures at
+SS (102.8 ps across the hierarchy, fail) and TT (82.1 ps, pass), and at FF
+221.6 to 292.9 ps with 71.4 ps across the hierarchy, pass, on 7,745 top
+registers as at the other corners. The FF reading of 616.2 ps in the
+section above was not repeated on this run or on the later ``make`` run of
+the ``--only`` outputs, and its cause was not found.
+
+The project's static IR script (``ir.tcl``, ``STAGE=final``) on the routed
+top, at the virus estimate of 165.5 mW for the level's core (the cells'
+share scaled from the timing session's 92.6 mW by 1.130), with bumps on the
+50 um grid, reads 12.4 mV (1.771%) on VDD and 12.1 mV (1.729%) on VSS
+against 1.9%, estimate; ``top_r2`` on the old grid read 4.66% and 4.21%. The
+largest drop is in the row under the channel between ``u_bank1`` and
+``u_bank2`` (x = 293.8 um, y = 127.4 um), where the L1 ports' buffers stand.
+The map is ``nfb_top_ir_vdd_t21.png``.

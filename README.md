@@ -29,12 +29,12 @@ clocks (one port register 2 ps outside its band), which stand in
 `signoff/pending`. The top's frozen netlist was taken through the clock
 trunk, global route and a clean detailed route to GDS (`top_t21`, with a
 scan patch and the trunk's wire rule changed on its global-route database,
-`runs/top_route_2.rst`). The sign-off command's timing, logic and grid
-checks were run on it with `--only`: equiv, crossings, structure, grid,
-parasitics and corners pass; slack (setup -85.3 ps from an L1 input port)
-and electrical (slew at the L1 ports' input buffers) fail. A whole sign-off
-run of the routed top is not made yet, so the top's last recorded run is
-still that of the older `top_r2`. Every open item stands in
+`runs/top_route_2.rst`), and a whole sign-off run on it is recorded in
+`runs/signoff.csv`: 26 checks pass, among them drc, lvs, routing, ir
+(0.82% against 1.9%), power (116.2 mW, estimate), equiv, rtl and gatesim;
+slack (setup -85.3 ps from an L1 input port, hold -9.3 ps at FF), electrical
+(slew at the L1 ports' input buffers) and levels (the partition's run) are
+open. Every open item stands in
 `signoff/pending` with its figure.
 
 The table below gives the targets of the specification against the measured
@@ -50,9 +50,9 @@ results, with the run and commit of each figure.
 | Top setup WNS at placement, slow | at least -42 ps | -13.8 ps after scan stitching (functional paths met at detailed placement); frozen RTL -18.6 ps at detailed placement, -58.1 ps after stitching from a scan link load | `top_st17`, d3c8c75; `top_dp18`, `top_st18`, 258aa3a |
 | Bank setup / hold after routing | at least 0 | -26.6 ps / +4.8 ps | `bank_r6` sign-off run, a5defda |
 | Bank clock pin slew, TT | at most 60 ps | 28.0 ps | `bank_r6` sign-off run, a5defda |
-| Top setup / hold after routing | at least 0 | -85.3 ps / -9.3 ps (sign-off command, `--only` run) | `top_t21`, frozen netlist 258aa3a, scan patch and trunk rule of 27f1a1a and 0ac5055 |
-| Clock insertion / skew across the hierarchy, slow | at most 595 ps / 100 ps | 467.7 ps / 102.8 ps (82.1 ps at TT; the FF reading of 616.2 ps is not yet analysed) | `make top-clock-check` on `top_t21` with `bank_r6` |
-| Top IR drop, routed, virus estimate | 1.9% | 4.66% VDD, 4.21% VSS (estimate) | `ir.tcl` on `top_r2` |
+| Top setup / hold after routing | at least 0 | -85.3 ps / -9.3 ps | `top_t21` sign-off run, frozen netlist 258aa3a, scan patch and trunk rule of 27f1a1a and 0ac5055 |
+| Clock insertion / skew across the hierarchy, slow | at most 595 ps / 100 ps | 467.7 ps / 102.8 ps (82.1 ps at TT, 71.4 ps at FF) | `make top-clock-check` on `top_t21` with `bank_r6` |
+| Top IR drop, routed | 1.9% | 0.81% VDD, 0.82% VSS on `test=workload`; 1.77% VDD, 1.73% VSS at the 165 mW virus estimate (estimates) | `top_t21` sign-off run; `ir.tcl` on `top_t21` |
 | Bank clock skew, slow | at most 80 ps | 62.6 ps (193.2 to 255.8 ps) | `make bank-clock-check` on `bank_r6`, a5defda |
 | Bank cells (own) | about 26,000 | 26,332 at first synthesis | `runs/sizing.rst`, 8d1834f |
 | Top cells (own) | about 18,000 | 41,422 at first synthesis | `runs/sizing.rst`, 76c1e7a |
@@ -101,10 +101,10 @@ project needs, not part of the repository.
   Budgets 2.3). The top must meet that, which flat timing across the
   hierarchy checks.
 - The routed top (`top_t21`) misses setup by 85.3 ps and slew at its L1
-  ports, whose input buffers lie about 135 um from the pins; it has no whole
-  sign-off run yet. The flow reads 266.7 ps of clock skew at SS between the
-  top's steering registers (442.6 ps) and the partitions' clock pins
-  (190.2 ps).
+  ports, whose input buffers lie about 135 um from the pins, and hold by
+  9.3 ps at FF at a lane input. The flow reads 266.7 ps of clock skew at SS
+  between the top's steering registers (442.6 ps) and the partitions' clock
+  pins (190.2 ps).
 - The top's logic checks (`rtl`, `equiv`, `gatesim`, `crossings`,
   `structure`) pass on the frozen netlist of `top_t21` after its scan patch
   (sign-off command with `--only` on its global-route database,
