@@ -69,20 +69,27 @@ No.  Failing case                            Severity  Fix                      
                                                                                            cycle, exercised by ``merge``
 ===  ======================================  ========  ==================================  ==============================
 
-The runs that cover findings 9 to 12 have been made in part, as listed below.
+The runs that cover findings 9 to 12 are listed below with their state.
 
 ===  ==========================================================================================
 No.  State of the covering run
 ===  ==========================================================================================
-9    A global route of the placed top (run ``top_dp9``, before the clock tree) counted 1,630
-     wires on M4 and M6 at the busiest cut of the spine, 35.8% of the tracks clear of straps
-     and macros, against the plan's 2,200 at under 50% (``flow/scripts/congestion.tcl``). The
-     routed top and its map are not made yet.
-10   Not run: the top is not routed, so the L1 paths have placed timing only.
-11   The bank's routed layout (run ``bank_r1``) drops 0.572% on VDD and 0.614% on VSS in the
-     sign-off IR check against its 0.5% share (estimate). The top's is not run yet.
-12   The sign-off power check of ``bank_r1`` passed with the run-time SRAM views; its figures
-     are estimates.
+9    Global route of the routed top (run ``top_t21``, ``flow/scripts/congestion.tcl``): the
+     busiest cut of the spine holds 1,969 wires on M4 and M6 and 3,169 on all horizontal
+     layers, 41.7% of the clear tracks; the worst single cuts are 50.4% on M4 and 50.6% on M6.
+     The plan estimated about 2,200 on M4 and M6 at under 50%. The routed top detailed-routed
+     with no violation. Map and figures in ``runs/top_route_2.rst``.
+10   The L1 pins stand on M7 along the north edges of ``u_bank1`` and ``u_bank2`` (x = 279.9 to
+     319.8 um) and the L1 registers in the spine. In the routed top (``top_t21``) the L1 nets
+     come down the channel between the two partitions on M7, not over them, and the worst L1
+     path misses setup by 85.3 ps at SS (``l1_miss_ready`` into a clock gate, 45.9 fF on the
+     port's net) with 0.555 ns of slew at the L1 input buffers, 135 um south of their pins
+     (whole sign-off run, open in ``signoff/pending``).
+11   Sign-off IR check of the routed layouts: the bank (``bank_r6``) 0.325% VDD and 0.302% VSS
+     against 0.5%, the top (``top_t21``) 0.81% and 0.82% against 1.9%; the project's script at
+     the top's virus estimate reads 1.77% and 1.73%. All are estimates.
+12   The sign-off power checks of ``bank_r6`` (17.53 mW) and ``top_t21`` (116.2 mW, 71.6 mW of
+     it in the macros) passed with the run-time SRAM views; their figures are estimates.
 ===  ==========================================================================================
 
 2 Second review of the plan

@@ -309,3 +309,30 @@ against 1.9%, estimate; ``top_r2`` on the old grid read 4.66% and 4.21%. The
 largest drop is in the row under the channel between ``u_bank1`` and
 ``u_bank2`` (x = 293.8 um, y = 127.4 um), where the L1 ports' buffers stand.
 The map is ``nfb_top_ir_vdd_t21.png``.
+
+Spine track use of the routed top (top_t21)
+===========================================
+
+``flow/scripts/congestion.tcl`` on the global-route database of ``top_t21``
+(the guides that detailed routing followed) counts the wires against the
+tracks that the router leaves to signals:
+
+======  ==========  =====================  ===========================
+Layer   Direction   Spine, of free tracks  Worst spine cut, of clear
+======  ==========  =====================  ===========================
+M2      horizontal  24.2%                  46.1% at x = 297.0 um
+M3      vertical    18.9%
+M4      horizontal  21.5%                  50.4% at x = 290.1 um
+M5      vertical    10.8%
+M6      horizontal  21.9%                  50.6% at x = 289.6 um
+M7      vertical    4.1%
+======  ==========  =====================  ===========================
+
+The busiest cut, at x = 278.7 um, holds 3,169 horizontal wires on 7,608
+clear tracks (41.7%), 1,969 of them on M4 and M6; the placed ``top_dp9``
+counted 1,630 on M4 and M6 at its busiest cut, and the plan estimated
+about 2,200 at under 50%. The map ``nfb_top_spine_congestion_t21.png``
+(wires over free tracks, 5.1 um tiles) peaks at 45.4% at x = 292.4 um,
+y = 123.1 um, under the channel between ``u_bank1`` and ``u_bank2``: the
+L1 nets come down that channel on M7 rather than over the partitions, as
+the route of ``l1_miss_ready`` shows.
