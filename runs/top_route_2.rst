@@ -336,3 +336,26 @@ about 2,200 at under 50%. The map ``nfb_top_spine_congestion_t21.png``
 y = 123.1 um, under the channel between ``u_bank1`` and ``u_bank2``: the
 L1 nets come down that channel on M7 rather than over the partitions, as
 the route of ``l1_miss_ready`` shows.
+
+Flat timing's worst paths and the partition's slew limit (top_t21)
+==================================================================
+
+Flat timing's two worst setup paths at SS were read. The first is the L1
+path above, its input delay taken from the flat clock arrival. The second
+(-121.3 ps) runs from ``u_steering/steer_node[4]`` through one top buffer
+(BUFx5, 98.8 fF over three partitions) into ``u_bank3/req_node[4]``, with
+697.3 ps of wire and buffer delay to the partition's first cell. The top
+alone timed the same path at +83.3 ps: the partition's timing model read the
+pin's 1.435 ns of slew far outside its setup table, and the model carried no
+slew limit, so neither the top's repair nor the sign-off's slew check saw
+the pin.
+
+``abstract.tcl`` now gives every input pin of the model the smallest
+``default_max_transition`` of the corner's cell libraries (320 ps in each
+ASAP7 library), the limit of every cell the pin drives. The views of
+``bank_r6`` were written again so (``bank_r6v``: the same views otherwise,
+line for line). The flow's timing of ``top_t21``'s final database on them
+lists 1,509 partition input pins over 320 ps at SS, up to 1.570 ns at
+``u_bank3/req_node[27]``, beside the 530 L1 buffer pins. The next pass of
+the top (``top_t23``) is built on these views, so that its repair buffers
+those nets.

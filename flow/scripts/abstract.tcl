@@ -17,6 +17,57 @@ proc write_lef_view {stage} {
 }
 
 # -----------------------------------------------------------------------------
+# Slew limit of the pins
+# -----------------------------------------------------------------------------
+# The timing model carries no slew limit, so the top's repair and the
+# sign-off's slew check passed long nets into the partition's pins unbuffered:
+# in top_t21, 1.435 ns of slew at u_bank3/req_node[4], where the model's setup
+# arc, read far outside its table, gave +83.3 ps and flat timing -121.3 ps.
+# Each input pin of the partition drives the corner's cells, so the view
+# gives it the smallest default_max_transition of their libraries, which
+# every one of their pins carries.
+proc library_slew_limit {corner} {
+    set limit {}
+    foreach lib [stdcell_libs $corner] {
+        set handle [open $lib rb]
+        if {[string match *.gz $lib]} {
+            zlib push gunzip $handle
+        }
+        set head [read $handle 20000]
+        close $handle
+        if {![regexp {time_unit\s*:\s*"1(ps|ns)"} $head -> unit]
+            || ![regexp {default_max_transition\s*:\s*([0-9.]+)} $head -> value]} {
+            utl::error FLW 700 "$lib: no time_unit or default_max_transition in its header"
+        }
+        set ps [expr {$unit eq "ns" ? $value * 1000.0 : double($value)}]
+        if {$limit eq {} || $ps < $limit} {
+            set limit $ps
+        }
+    }
+    return $limit
+}
+
+# The limit, in ps, goes into every input pin of the model, in the model's
+# time unit. The library's default alone does not reach input pins in sta.
+proc add_slew_limit {file limit_ps} {
+    set handle [open $file]
+    set text [read $handle]
+    close $handle
+    if {![regexp {time_unit\s*:\s*"1(ps|ns)"\s*;} $text -> unit]} {
+        utl::error FLW 701 "$file: no time_unit"
+    }
+    set value [expr {$unit eq "ns" ? $limit_ps / 1000.0 : $limit_ps}]
+    set count [regsub -all {(\n(\s*)direction : input;)} $text "\\1\n\\2max_transition : [format %g $value];" text]
+    if {$count == 0} {
+        utl::error FLW 702 "$file: no input pin"
+    }
+    set handle [open $file w]
+    puts -nonewline $handle $text
+    close $handle
+    puts "abstract: slew limit of [format %g $limit_ps] ps on $count input pins"
+}
+
+# -----------------------------------------------------------------------------
 # Timing view of one corner
 # -----------------------------------------------------------------------------
 # One corner a session: with both loaded, the fast view takes the slow
@@ -55,6 +106,7 @@ proc write_timing_view {stage corner} {
     set_clock_latency -source 0 [all_clocks]
     set name ${::design}_$corner
     write_timing_model -library_name $name -cell_name $::design $::out_dir/$name.lib.tmp
+    add_slew_limit $::out_dir/$name.lib.tmp [library_slew_limit $corner]
     file rename -force $::out_dir/$name.lib.tmp $::out_dir/$name.lib
     puts "abstract: $::out_dir/$name.lib from $stage"
 }

@@ -102,7 +102,11 @@ project needs, not part of the repository.
   hierarchy checks.
 - The routed top (`top_t21`) misses setup by 85.3 ps and slew at its L1
   ports, whose input buffers lie about 135 um from the pins, and hold by
-  9.3 ps at FF at a lane input. The flow reads 266.7 ps of clock skew at SS
+  9.3 ps at FF at a lane input. Its partition views carried no slew limit on
+  their pins, so neither its repair nor the sign-off's slew check saw 1,509
+  partition input pins over 320 ps (up to 1.570 ns); the views now carry
+  the cells' limit, and flat timing's second worst path (-121.3 ps) is one
+  of those nets. The flow reads 266.7 ps of clock skew at SS
   between the top's steering registers (442.6 ps) and the partitions' clock
   pins (190.2 ps).
 - The top's logic checks (`rtl`, `equiv`, `gatesim`, `crossings`,
