@@ -156,6 +156,12 @@ set cts_cluster_diameter 60
 set clock_gate_fanout    24
 set hold_margin_ps       10
 set hold_buffer_percent  20
+# Input buffers go to the row nearest their pins: the L1 ports' to the
+# first row under the middle partitions, about 107 um south of the pins.
+# Placed by their logic, l1_miss_ready's buffer stood 135 um south and its
+# port drove 45.9 fF through the channel (setup -90.5 ps, 378 ps of slew at
+# SS, top_t21).
+set input_buffers_at_pins 1
 
 # The clk trunk reaches the partitions' clock pins and taps for the top's
 # register groups, at double width and spacing on M5 and M6. Taps of 16
@@ -183,6 +189,18 @@ set filler_cells         {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLER
 # -----------------------------------------------------------------------------
 # ECO on the routed level
 # -----------------------------------------------------------------------------
+# Fill and hand-off files start from the routed ECO. It also moves the L1
+# ports' input buffers to their pins where the tree stage has not done so.
+set finish_from             eco
+set eco_input_buffer_ports  {l1_*}
+set eco_input_buffer_slack_um 10
+# The partitions' latest registers stood 102.8 ps behind the level's earliest
+# at SS (364.9 against 467.7 ps, top_t21), u_bank1's latest because its pin
+# driver took 53.8 ps into 8.9 fF at BUFx12. Taken to BUFx16f, the four
+# drivers gave 94.7 ps on the level's views, where BUFx12 gave 101.3 and
+# BUFx24 100.3 ps; smaller leaf buffers were tried and made some registers
+# earlier, not later.
+set eco_partition_clock_cell BUFx16f
 set eco_setup_margin_ps     5
 set eco_setup_moves         {vt_swap sizeup swap}
 set eco_hold_margin_ps      4

@@ -254,24 +254,7 @@ foreach net [concat $tap_nets $group_nets] {
 # min_clock_tree_path and max_clock_tree_path arcs of its slow view. The
 # middle of that range is set against the mean late arrival at the level's
 # own registers, at the slow corner on placement parasitics.
-proc view_tree_delays {pin} {
-    foreach file [env_list BLOCK_LIBS_SLOW] {
-        set handle [open $file]
-        set text [read $handle]
-        close $handle
-        set start [string first "pin(\"$pin\")" $text]
-        if {$start < 0} {
-            continue
-        }
-        set end [string first "pin(" $text [expr {$start + 1}]]
-        set body [string range $text $start [expr {$end < 0 ? [string length $text] : $end - 1}]]
-        if {[regexp {min_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([0-9.]+)"} $body -> low]
-            && [regexp {max_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([0-9.]+)"} $body -> high]} {
-            return [list $low $high]
-        }
-    }
-    utl::error FLW 522 "no clock tree delay of pin $pin in the partitions' slow views"
-}
+source [file dirname [info script]]/clock_views.tcl
 
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement

@@ -43,30 +43,13 @@ puts "cts: [llength $sram_clocks] SRAM clock pins held off the tree"
 # A partition's port paths have a window of a few tens of ps between setup
 # and hold. Placement leaves input buffers anywhere along their nets, and the
 # top's driver on a long port wire is slow at the slow corner only, so each
-# input buffer is moved onto its pin. The legalization below places it.
+# input buffer is moved to the row point nearest its pin (port_buffers.tcl):
+# on the pin at a partition's edge, under the partitions for the top's L1
+# pins. The legalization below places it.
+source [file dirname [info script]]/port_buffers.tcl
 if {[info exists input_buffers_at_pins] && $input_buffers_at_pins} {
-    set core [$block getCoreArea]
-    set moved 0
-    foreach bterm [$block getBTerms] {
-        set net [$bterm getNet]
-        if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$net getSigType] ne "SIGNAL"
-            || [$bterm getName] in $clock_ports || [llength [$net getITerms]] != 1} {
-            continue
-        }
-        set buffer [[lindex [$net getITerms] 0] getInst]
-        set master [$buffer getMaster]
-        set cell   [sta::find_liberty_cell [$master getName]]
-        if {[$master isBlock] || $cell in {NULL {}} || ![$cell is_buffer]} {
-            continue
-        }
-        set box [$bterm getBBox]
-        set x [expr {min(max([$box xCenter] - [$master getWidth] / 2, [$core xMin]), [$core xMax] - [$master getWidth])}]
-        set y [expr {min(max([$box yCenter] - [$master getHeight] / 2, [$core yMin]), [$core yMax] - [$master getHeight])}]
-        $buffer setLocation $x $y
-        $buffer setPlacementStatus PLACED
-        incr moved
-    }
-    puts "cts: $moved input buffers moved to their pins"
+    set moved [move_input_buffers_to_pins {} $macro_halo 0 $clock_ports]
+    puts "cts: [llength $moved] input buffers moved to their pins"
 }
 
 # -----------------------------------------------------------------------------

@@ -95,6 +95,27 @@ foreach inst [$block getInsts] {
 # (RSZ-0074). Setup is therefore repaired by threshold swaps, sizing and pin
 # swaps alone.
 global_route -start_incremental
+
+# Input buffers of the ports named in eco_input_buffer_ports go to the row
+# nearest their pins (port_buffers.tcl) where placement left them more than
+# eco_input_buffer_slack_um away. Their nets are routed again below.
+source [file dirname [info script]]/port_buffers.tcl
+set moved_buffers {}
+if {[info exists eco_input_buffer_ports] && [llength $eco_input_buffer_ports] > 0} {
+    set moved_buffers [move_input_buffers_to_pins $eco_input_buffer_ports $macro_halo \
+        $eco_input_buffer_slack_um $clock_ports]
+}
+puts "eco: [llength $moved_buffers] input buffers moved towards their pins"
+
+# The buffers into the partitions' clock pins take eco_partition_clock_cell,
+# which brings the partitions' latest registers closer to the level's
+# earliest (clock_views.tcl). The project's clock check measures the result.
+if {[info exists eco_partition_clock_cell] && $eco_partition_clock_cell ne ""} {
+    source [file dirname [info script]]/clock_views.tcl
+    set sized [size_partition_clock_drivers $clock_trunk_pins [cell_name $eco_partition_clock_cell]]
+    puts "eco: [llength $sized] partition clock drivers to $eco_partition_clock_cell"
+}
+
 repair_timing -setup -setup_margin $eco_setup_margin_ps -sequence $eco_setup_moves -skip_last_gasp
 
 # Hold repair takes the buffer with the most delay per area, and that delay
@@ -114,7 +135,8 @@ set statuses [dict create]
 set moving 0
 foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {[dict exists $masters_before $name] && [dict get $masters_before $name] eq [[$inst getMaster] getName]} {
+    if {[dict exists $masters_before $name] && [dict get $masters_before $name] eq [[$inst getMaster] getName]
+        && $name ni $moved_buffers} {
         dict set statuses $name [$inst getPlacementStatus]
         $inst setPlacementStatus LOCKED
     } else {
@@ -155,7 +177,11 @@ dict for {name terms} [net_pins] {
 }
 puts "eco: $rerouted nets to route again"
 
-global_route -end_incremental \
+# The incremental route may report overflow in a few cells around the
+# repaired and moved cells (GRT-0116 on top_t21's ECO, which routed 965
+# nets); the detailed router below has the last word, and the stage stops on
+# any violation it leaves.
+global_route -end_incremental -allow_congestion -verbose \
     -congestion_report_file $reports_dir/eco.congestion.rpt
 
 # A new router session can stop with DRT-1231 on a pin of a net that no
