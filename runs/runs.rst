@@ -47,6 +47,8 @@ top_gr19               ac4fb8e   global route  -119.8    -9,022.8     -5.7      
 top_cts20              499fe73   clock tree    -27.4     -430.6       7.4        n/a       n/a    68,789      top_route_2.rst
 top_gr21               e0fa588   global route  -9.0      -191.8       4.3        0         n/a    69,127      top_route_2.rst
 top_t21                none      final         -86.4     -9,769.1     -7.1       0         0      69,127      top_route_2.rst
+top_t22                ba5d77f   eco stopped   n/a       n/a          n/a        1         n/a    n/a         top_route_2.rst
+top_t23                ba5d77f   global route  -66.0     -4,232.2     8.5        0         n/a    69,780      top_route_3.rst
 top_r2_cts             71d762d   clock tree    -304.4    -80,347.2    4.7        n/a       n/a    81,466      top_route_1.rst
 top_r2_groute          71d762d   global route  -343.4    -145,429.1   -16.0      0         n/a    82,976      top_route_1.rst
 top_r2                 71d762d   final         -322.2    -156,571.0   -15.5      0         0      82,976      top_route_1.rst

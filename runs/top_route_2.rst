@@ -359,3 +359,25 @@ lists 1,509 partition input pins over 320 ps at SS, up to 1.570 ns at
 ``u_bank3/req_node[27]``, beside the 530 L1 buffer pins. The next pass of
 the top (``top_t23``) is built on these views, so that its repair buffers
 those nets.
+
+Routed ECO on top_t21 (top_t22, stopped)
+========================================
+
+The ECO stage of commit ba5d77f was run on ``top_t21``'s routed database
+(eight threads). It moved 106 L1 input buffers more than 10 um from their
+rows under the middle partitions to those rows (the rest stood within
+10 um), took the four partition clock pin drivers to BUFx16f, resized 483
+cells for setup and added 18 hold buffers on the old wires' parasitics
+(setup -87.4 ps, hold +4.0 ps there), and routed 999 changed nets globally
+with one overflow. Its first attempt stopped at the end of global routing
+(GRT-0116), which the stage now lets detailed routing settle; its second
+was stopped by the out-of-memory handler in detailed routing beside the
+whole sign-off run (29.3 GB).
+
+Detailed routing of the third attempt went over the whole level, not only
+the changed nets: 14,681 violations after its first pass (50 minutes) and
+about 6,500 late in its second, at 36 GB. It was stopped there, 90 minutes
+in, because a full pass of the top from synthesis on the new partition
+views (``top_t23``) needed the machine, and it would have taken about as
+long as the top's full route of 2 h 04 min on fourteen threads. No timing
+of the moved buffers on routed wires was taken from it.

@@ -1,0 +1,48 @@
+.. ----------------------------------------------------------------------------
+.. top_route_3.rst  The top from synthesis on the corrected partition views
+.. ----------------------------------------------------------------------------
+
+==========================================
+Top level from synthesis, top_t23
+==========================================
+
+``top_t23`` takes the frozen RTL (258aa3a) of the top through every stage
+with ``make`` and the scripts of commit ba5d77f: the tree stage moves the
+input buffers to their pins, the ECO follows the route, and fill starts from
+the ECO. It reads the partition views ``bank_r6v``, those of ``bank_r6``
+written again with the slew limit on every input pin (commit 69266ce). The
+partition's own files (LEF, GDS, scan report) are those of ``bank_r6``,
+which ``make`` was told not to rebuild (``-o``). Timing is at SS with 5%
+derate and 25 ps uncertainty, hold at FF, propagated clocks from the tree
+on; the figures are the flow's own.
+
+Stages to global route
+======================
+
+Six threads (synthesis and floorplan as in ``top_t19``: the same netlist of
+50,493 cells).
+
+==================  ========  ==========  =========  =========================================
+Stage               WNS (ps)  TNS (ns)    Hold (ps)  Note
+==================  ========  ==========  =========  =========================================
+global place        -252.6    -46.7       -18.4      before repair; 747 s
+repaired            -184.2    -4.29       -18.4      61,986 cells
+detail place        -179.3    -4.09       -17.7      partition scan-port paths before stitching
+stitch              -103.7    -6.62       -16.6      62,713 cells
+clock tree          -178.0    -48.0       -38.9      before repair; 566 input buffers moved to
+                                                     the rows nearest their pins
+repaired            -75.5     -6.54       6.9        69,313 cells; 1,391 s
+global route        -80.6     -8.93       -0.8       no overflow, at most 27.1% of a layer (M2)
+repaired            -66.0     -4.23       8.5        69,780 cells; 4,887 s
+==================  ========  ==========  =========  =========================================
+
+The worst path after global route's repair is the pop loop of lane queue 2's
+head register into the steering's free counts (``u_steering/free[2][1]``),
+some thirty cells deep; the same loop set the tree stage's worst path in
+``top_t19`` (-65.5 ps). No L1 input path is among the worst after the
+buffers' move. Against ``top_t21`` (-9.0 ps after the same repair on the
+old views) the level has 653 more cells after global route's repair.
+Placement's repair found 2,384 slew violations and inserted 7,113 buffers
+(6,619 in ``top_t19``, whose front end ``top_t21`` took), and the tree
+stage's found 675 (465 in ``top_t19``), the difference being the nets
+into the partitions' pins that the corrected views now limit to 320 ps.
