@@ -34,8 +34,12 @@ scan patch and the trunk's wire rule changed on its global-route database,
 (0.82% against 1.9%), power (116.2 mW, estimate), equiv, rtl and gatesim;
 slack (setup -85.3 ps from an L1 input port, hold -9.3 ps at FF), electrical
 (slew at the L1 ports' input buffers) and levels (the partition's run) are
-open. Every open item stands in
-`signoff/pending` with its figure.
+open. Its partition views carried no slew limit on their pins; with the
+limit now written into them, a pass of the top from synthesis with the
+current scripts (`top_t23`, `runs/top_route_3.rst`) reads -66.0 ps of
+setup at global route, in the pop loop into the steering's free counts,
+and was in detailed routing when this status was written. Every open item
+stands in `signoff/pending` with its figure.
 
 The table below gives the targets of the specification against the measured
 results, with the run and commit of each figure.
@@ -109,7 +113,13 @@ project needs, not part of the repository.
   of those nets. The flow reads 266.7 ps of clock skew at SS
   between the top's steering registers (442.6 ps) and the partitions' clock
   pins (190.2 ps).
-- The top's logic checks (`rtl`, `equiv`, `gatesim`, `crossings`,
-  `structure`) pass on the frozen netlist of `top_t21` after its scan patch
-  (sign-off command with `--only` on its global-route database,
-  `runs/top_route_2.rst`); the 617 unpaired registers of `top_r2` are gone.
+- The top's GDS of `top_t21` carries two one-off patches of its database
+  (scan segment order, trunk wire rule), each matching a later script
+  change; `top_t23` builds the top from committed files alone, and its
+  route, ECO and sign-off run are still to come.
+- The routed ECO's detailed routing goes over the whole top, not only the
+  changed nets (`top_t22`: 14,681 violations after its first pass, stopped
+  after 90 minutes), so it costs about as much as the top's route.
+- The top's pop loop, from a lane queue head's `popped` register through
+  the steering's request counts into its free counts, is some thirty cells
+  deep and sets the worst path of `top_t23` at global route (-66.0 ps).
