@@ -46,3 +46,16 @@ Placement's repair found 2,384 slew violations and inserted 7,113 buffers
 (6,619 in ``top_t19``, whose front end ``top_t21`` took), and the tree
 stage's found 675 (465 in ``top_t19``), the difference being the nets
 into the partitions' pins that the corrected views now limit to 320 ps.
+
+Detailed routing
+================
+
+Fourteen threads, the committed 64 passes, from 10:41 on the machine's
+clock. Violations after each pass: 37,362, 7,987, 6,543, 316, 47, 8, 7
+and 7 (``top_t21``: 28,345, 6,689, 5,293, 297, 28, 4 and 0), peak 36.7 GB,
+1,478,677 um of wire and 955,195 vias. After eight passes, 2 h 17 min in,
+the seven left were four shorts on M3 and one spacing fault each on M2, M3
+and M6, and the router was in its passes over stubborn tiles at about a
+minute each. The route, the ECO, fill, GDS and the sign-off run of
+``top_t23`` were not finished when this record was written; ``make``
+resumes from the last saved stage.

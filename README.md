@@ -38,7 +38,8 @@ open. Its partition views carried no slew limit on their pins; with the
 limit now written into them, a pass of the top from synthesis with the
 current scripts (`top_t23`, `runs/top_route_3.rst`) reads -66.0 ps of
 setup at global route, in the pop loop into the steering's free counts,
-and was in detailed routing when this status was written. Every open item
+and was in detailed routing with 7 violations left after eight passes when
+this status was written. Every open item
 stands in `signoff/pending` with its figure.
 
 The table below gives the targets of the specification against the measured
