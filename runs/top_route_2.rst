@@ -370,11 +370,12 @@ rows under the middle partitions to those rows (the rest stood within
 cells for setup and added 18 hold buffers on the old wires' parasitics
 (setup -87.4 ps, hold +4.0 ps there), and routed 999 changed nets globally
 with one overflow. Its first attempt stopped at the end of global routing
-(GRT-0116), which the stage now lets detailed routing settle; its second
-was stopped by the out-of-memory handler in detailed routing beside the
-whole sign-off run (29.3 GB).
+(GRT-0116), which the stage now lets detailed routing settle; the second
+stopped on a script that was edited while the run read it; the third was
+stopped by the out-of-memory handler in detailed routing beside the whole
+sign-off run (29.3 GB).
 
-Detailed routing of the third attempt went over the whole level, not only
+Detailed routing of the fourth attempt went over the whole level, not only
 the changed nets: 14,681 violations after its first pass (50 minutes) and
 about 6,500 late in its second, at 36 GB. It was stopped there, 90 minutes
 in, because a full pass of the top from synthesis on the new partition
