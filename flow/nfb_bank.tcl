@@ -163,6 +163,11 @@ set input_buffers_at_pins 1
 # such net took 100 ps and the level read -47 ps after repair, against -18 ps.
 set global_route_options {-resistance_aware}
 
+# Slew is repaired 10% under the cells' limit at global route. At 0%, 20 to
+# 25 window pins read up to 338 ps against 320 ps on the routed and
+# extracted bank_r6 at every corner (sign-off electrical check).
+set slew_margin_pct             10
+
 # Hold repair after global routing takes the smallest SLVT buffer alone,
 # whose delay keeps the most of its slow-corner share at the fast corner.
 # Port paths have a few ps of setup slack for it to use.
@@ -179,7 +184,12 @@ set filler_cells                {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER
 # Fill and hand-off files start from the ECO's database.
 set finish_from             eco
 set eco_setup_margin_ps     5
-set eco_setup_moves         {vt_swap sizeup swap}
+# Setup repair swaps threshold voltage only, which keeps every cell and wire
+# in place. With sizing and pin swaps as well, the ECO of bank_r6 changed 73
+# cells (hold cells included) and rerouted 228 nets, which took setup from
+# -21.8 ps to -26.6 ps, where the repair's own estimate had not moved the
+# worst path.
+set eco_setup_moves         {vt_swap}
 set eco_hold_margin_ps      4
 set eco_hold_buffer_percent 5
 # SLVT delay cells keep the most of their slow-corner delay at the fast corner.

@@ -47,7 +47,14 @@ proc legalize_and_route {tag} {
     estimate_parasitics -global_routing
 }
 
-repair_design
+# Slew is repaired to slew_margin_pct under the limits, where the level's
+# settings name one: the estimate of global routing reads lower than the
+# extracted routed wires.
+set design_margins {}
+if {[info exists slew_margin_pct] && $slew_margin_pct > 0} {
+    set design_margins [list -slew_margin $slew_margin_pct]
+}
+repair_design {*}$design_margins
 legalize_and_route design
 repair_timing -setup -setup_margin $setup_margin_ps -skip_last_gasp
 legalize_and_route setup
