@@ -59,3 +59,34 @@ and M6, and the router was in its passes over stubborn tiles at about a
 minute each. The route, the ECO, fill, GDS and the sign-off run of
 ``top_t23`` were not finished when this record was written; ``make``
 resumes from the last saved stage.
+
+Trial on the pop loop, not taken
+================================
+
+The steering's free count subtracts the request count after the count is
+known, behind a compare of the two. A trial form computed the next count
+for every value that the request count can take, from registers alone, and
+let the request count select. A Yosys proof (``equiv_make``,
+``equiv_simple``, ``equiv_induct``) showed it equal to the frozen steering
+in every register's next value (2,161 equivalence cells proven), and the
+same proof failed, as it must, on a copy with one selected value changed.
+
+Both netlists were synthesized with the flow's script and timed in OpenSTA
+at SS with ideal clocks and no wires (the partitions as black boxes):
+
+=======================================  ==========  ==========
+Endpoint (logic only, ideal clocks)      frozen      trial
+=======================================  ==========  ==========
+``u_steering/free[2][2]`` (pop loop)     80.6 ps     113.4 ps
+``u_pool/offer_slot[4]`` (replay grant)  67.5 ps     11.1 ps
+endpoints under 100 ps                   13          10
+endpoints under 150 ps                   72          59
+=======================================  ==========  ==========
+
+The free counts gained 33 ps, but the same loop's other branch, the credit
+arbiter's replay grant into the pool's offer registers, lost 56 ps: its
+RTL did not change, and the mapper built the arbiter's logic differently
+(an ``OR4x1`` and ``INVx1`` driving seven to ten loads where the frozen
+netlist has none on the path). With the worst endpoint worse and no placed
+figure to weigh it against, the RTL stays frozen; the trial gives no
+reason from a report for a change after freeze.
