@@ -201,6 +201,10 @@ set eco_input_buffer_slack_um 10
 # BUFx24 100.3 ps; smaller leaf buffers were tried and made some registers
 # earlier, not later.
 set eco_partition_clock_cell BUFx16f
+# The tree stage builds those drivers at that cell already, so that repair
+# and routing see the level's final clock; the ECO's sizing then serves
+# databases built before.
+set partition_clock_cell     BUFx16f
 set eco_setup_margin_ps     5
 set eco_setup_moves         {vt_swap sizeup swap}
 set eco_hold_margin_ps      4

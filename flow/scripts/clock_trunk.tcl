@@ -182,6 +182,14 @@ foreach leaf $trunk_leaves {
     puts "trunk: leaf at $partition with [llength [dict get $leaf_of $name]] register groups on [llength $taps] taps"
 }
 
+# The buffers into the partitions' clock pins take partition_clock_cell
+# where the level's settings name one (clock_views.tcl).
+source [file dirname [info script]]/clock_views.tcl
+if {[info exists partition_clock_cell] && $partition_clock_cell ne ""} {
+    set sized [size_partition_clock_drivers $clock_trunk_pins [cell_name $partition_clock_cell]]
+    puts "trunk: [llength $sized] partition clock drivers to $partition_clock_cell"
+}
+
 # -----------------------------------------------------------------------------
 # Spaced wires
 # -----------------------------------------------------------------------------
@@ -254,7 +262,6 @@ foreach net [concat $tap_nets $group_nets] {
 # min_clock_tree_path and max_clock_tree_path arcs of its slow view. The
 # middle of that range is set against the mean late arrival at the level's
 # own registers, at the slow corner on placement parasitics.
-source [file dirname [info script]]/clock_views.tcl
 
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
