@@ -59,8 +59,17 @@ report_timing_summary eco_before
 # -----------------------------------------------------------------------------
 # State before repair
 # -----------------------------------------------------------------------------
-# Each net is described by its pins with their cells and positions. A net
-# whose description changes through repair and legalization is routed again.
+# Each net is described by its pins with their cells' footprints and
+# positions. A net whose description changes through repair and legalization
+# is routed again. The threshold flavours of a cell share its footprint and
+# pin shapes (the kit's LEFs differ only in the implant layers), so a
+# threshold swap alone keeps the wires: in bank_r7 the swaps had 521 nets
+# routed again.
+proc cell_footprint {master} {
+    regsub {_ASAP7_75t_[A-Z]+$} $master {} footprint
+    return $footprint
+}
+
 proc net_pins {} {
     set pins [dict create]
     foreach net [[ord::get_db_block] getNets] {
@@ -71,7 +80,7 @@ proc net_pins {} {
         foreach iterm [$net getITerms] {
             set inst [$iterm getInst]
             lappend terms [list [$inst getName] [[$iterm getMTerm] getName] \
-                [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+                [cell_footprint [[$inst getMaster] getName]] [$inst getLocation] [$inst getOrient]]
         }
         foreach bterm [$net getBTerms] {
             lappend terms [$bterm getName]
@@ -84,7 +93,7 @@ proc net_pins {} {
 set pins_before [net_pins]
 set masters_before [dict create]
 foreach inst [$block getInsts] {
-    dict set masters_before [$inst getName] [[$inst getMaster] getName]
+    dict set masters_before [$inst getName] [cell_footprint [[$inst getMaster] getName]]
 }
 
 # -----------------------------------------------------------------------------
@@ -135,7 +144,7 @@ set statuses [dict create]
 set moving 0
 foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {[dict exists $masters_before $name] && [dict get $masters_before $name] eq [[$inst getMaster] getName]
+    if {[dict exists $masters_before $name] && [dict get $masters_before $name] eq [cell_footprint [[$inst getMaster] getName]]
         && $name ni $moved_buffers} {
         dict set statuses $name [$inst getPlacementStatus]
         $inst setPlacementStatus LOCKED
