@@ -63,4 +63,6 @@ bank_r4                none      final         -22.9     -2,586.4     -18.6     
 bank_r4_eco            none      ECO trial     -16.4     -251.7       4.1        n/a       0      33,930      bank_route_2.rst
 bank_r5                ac4fb8e   final         -25.2     -2,030.9     2.6        0         0      35,369      bank_route_2.rst
 bank_r6                a5defda   final         -26.6     -2,107.9     4.8        0         0      35,162      bank_route_2.rst
+bank_r7_groute         4ad89cb   global route  -21.1     -63.2        9.7        0         n/a    35,165      bank_route_3.rst
+bank_r7                da7ac9a   final         -18.2     -129.2       6.1        0         0      35,165      bank_route_3.rst
 =====================  ========  ============  ========  ===========  =========  ========  =====  ==========  =======================
