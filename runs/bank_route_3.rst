@@ -69,7 +69,24 @@ the same passes with the same counts (2,059, 411, 387, 11, 9, 9, 0) in about
 19 minutes, and both ended at -18.2 ps. The router, in a session of its own,
 routes the whole level again from its guides whether or not a net's wires
 were removed; the footprint comparison removes no wire that needs no change,
-but saves no routing time.
+but saves no routing time. A check on the unchanged routed database
+(``route.odb``, saved with 0 violations) bears this out: a new session's
+``detailed_route`` on it, six threads, ran its first pass over the whole
+level in 9 min 24 s and ended that pass with 356 violations (stopped there).
+The ECO's extraction and its incremental global route raise that first
+count to 2,059.
+
+Causes of the open items, read on the final database:
+
+- ``u_invalidate/requested`` is clocked straight from a third-level net of
+  the register tree (``clknet_3_7_0_clk_regs``), not from a leaf buffer, so
+  it sees one buffer fewer than the other registers; it is also the clock
+  pin with the highest slew (27.7 ps at TT).
+- The four slew pins hang on one net in ``u_tag_pipe`` that a ``BUFx10``
+  placed by repair drives to 61 loads; the flow's own check after the ECO
+  reads the same 321 ps.
+- On the worst setup path the capturing register is clocked 36 ps before
+  the register the input's budget is referred to (216.9 against 252.8 ps).
 
 Sign-off
 ========
