@@ -90,3 +90,12 @@ RTL did not change, and the mapper built the arbiter's logic differently
 netlist has none on the path). With the worst endpoint worse and no placed
 figure to weigh it against, the RTL stays frozen; the trial gives no
 reason from a report for a change after freeze.
+
+End of the pass
+===============
+
+The machine that held ``top_t23``'s build folder was replaced while its
+detailed route was in its passes over stubborn tiles, and the folder was
+lost with it. The pass has no routed database, ECO, GDS or sign-off run.
+``top_t24`` (``runs/top_route_4.rst``) builds the top again from the
+committed files.

@@ -1,0 +1,43 @@
+.. ----------------------------------------------------------------------------
+.. top_route_4.rst  The top from synthesis on bank_r7
+.. ----------------------------------------------------------------------------
+
+==========================================
+Top level from synthesis, top_t24
+==========================================
+
+The build folder of ``top_t23`` was lost with its machine before its
+detailed route had finished, so that pass has no route, ECO or sign-off run
+(``runs/top_route_3.rst``). ``top_t24`` takes the frozen RTL (258aa3a) of
+the top through every stage with ``make top-final`` at commit da7ac9a, on
+the views of ``bank_r7`` (``runs/bank_route_3.rst``), which ``make`` built
+from the committed files in the same build folder. Against ``top_t23`` the
+tree stage builds the four partition clock pin drivers at ``BUFx16f``
+(commit 65ce9e2); the partition views are those of ``bank_r7``. Timing is at
+SS with 5% derate and 25 ps uncertainty, hold at FF, propagated clocks from
+the tree on; the figures are the flow's own. Fourteen threads.
+
+Stages to global route
+======================
+
+==================  ========  ==========  =========  =========================================
+Stage               WNS (ps)  TNS (ns)    Hold (ps)  Note
+==================  ========  ==========  =========  =========================================
+synthesis                                            50,493 cells, as ``top_t23``
+global place        -261.6    -43.1       -17.5      before repair
+repaired            -214.1    -0.64       -17.5      62,062 cells; 1,059 s with the stage
+detail place        -208.6    -0.70       -17.4
+stitch              -64.5     -1.00       -13.4      62,780 cells
+clock tree          -365.2    -45.5       -52.2      before repair; 566 input buffers moved to
+                                                     the rows nearest their pins
+repaired            -60.7     -6.07       6.4        69,389 cells; 736 s with the stage
+global route        -71.2     -5.87       5.1        before repair
+==================  ========  ==========  =========  =========================================
+
+The trunk's report at the tree stage (placement parasitics, the partitions'
+slow views): the level's 7,745 registers at 451.6 to 533.7 ps, 481.8 ps on
+average; the four partitions' registers at 455.7 to 533.2 ps, 9.9 to
+15.4 ps behind that average. Against ``top_t23`` the tree stage ended
+14.8 ps better (-60.7 against -75.5 ps) and global route before repair
+9.4 ps better (-71.2 against -80.6 ps). The worst path at global route is
+again the pop loop of lane queue 2's head into ``u_steering/free[2][3]``.
