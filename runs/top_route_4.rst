@@ -31,7 +31,8 @@ stitch              -64.5     -1.00       -13.4      62,780 cells
 clock tree          -365.2    -45.5       -52.2      before repair; 566 input buffers moved to
                                                      the rows nearest their pins
 repaired            -60.7     -6.07       6.4        69,389 cells; 736 s with the stage
-global route        -71.2     -5.87       5.1        before repair
+global route        -71.2     -5.87       5.1        before repair; 1,603,123 um
+repaired            -63.5     -2.66       7.2        69,887 cells; 4,639 s with the stage
 ==================  ========  ==========  =========  =========================================
 
 The trunk's report at the tree stage (placement parasitics, the partitions'
@@ -41,3 +42,19 @@ average; the four partitions' registers at 455.7 to 533.2 ps, 9.9 to
 14.8 ps better (-60.7 against -75.5 ps) and global route before repair
 9.4 ps better (-71.2 against -80.6 ps). The worst path at global route is
 again the pop loop of lane queue 2's head into ``u_steering/free[2][3]``.
+
+After global route's repair the worst path is still that loop (-63.5 ps,
+``top_t23`` -66.0 ps) and TNS is -2.66 ns against -4.23 ns; hold is +7.2 ps.
+The routes of the stage assign layers by wire resistance and end with no
+overflow (the stage stops on any): M2 27.2%, M3 21.0%, M4 23.5%, M5 11.8%,
+M6 23.9% and M7 5.0% of their tracks in the first route. Each route's
+congestion report names one gcell edge at x = 344.9 um, y = 114.6 um, at
+22 wires against a capacity of 21, among spine nets of the pool and the
+fill path.
+
+Detailed routing
+================
+
+Fourteen threads, the committed 64 passes, from 17:57 on the machine's
+clock, with nothing else large beside it (the top's route has peaked at
+33 to 37 GB).

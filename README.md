@@ -36,13 +36,15 @@ scan patch and the trunk's wire rule changed on its global-route database,
 (0.82% against 1.9%), power (116.2 mW, estimate), equiv, rtl and gatesim;
 slack (setup -85.3 ps from an L1 input port, hold -9.3 ps at FF), electrical
 (slew at the L1 ports' input buffers) and levels (the partition's run) are
-open. Its partition views carried no slew limit on their pins; with the
-limit now written into them, a pass of the top from synthesis with the
-current scripts (`top_t23`, `runs/top_route_3.rst`) reads -66.0 ps of
-setup at global route, in the pop loop into the steering's free counts,
-and was in detailed routing with 7 violations left after eight passes when
-this status was written. Every open item
-stands in `signoff/pending` with its figure.
+open. Its partition views carried no slew limit on their pins. A pass of
+the top from synthesis with the committed files, on the views of
+`bank_r7` that carry that limit (`top_t24`, `runs/top_route_4.rst`),
+reads -63.5 ps of setup (TNS -2.66 ns) and +7.2 ps of hold after global
+route's repair, with no overflow; the worst path is the pop loop into the
+steering's free counts. It was in detailed routing when this status was
+written, and its ECO, GDS and sign-off run are still to come (the earlier
+such pass, `top_t23`, was lost with its machine before its route ended).
+Every open item stands in `signoff/pending` with its figure.
 
 The table below gives the targets of the specification against the measured
 results, with the run and commit of each figure.
@@ -123,11 +125,15 @@ project needs, not part of the repository.
   pins (190.2 ps).
 - The top's GDS of `top_t21` carries two one-off patches of its database
   (scan segment order, trunk wire rule), each matching a later script
-  change; `top_t23` builds the top from committed files alone, and its
+  change; `top_t24` builds the top from committed files alone, and its
   route, ECO and sign-off run are still to come.
 - The routed ECO's detailed routing goes over the whole top, not only the
   changed nets (`top_t22`: 14,681 violations after its first pass, stopped
   after 90 minutes), so it costs about as much as the top's route.
 - The top's pop loop, from a lane queue head's `popped` register through
   the steering's request counts into its free counts, is some thirty cells
-  deep and sets the worst path of `top_t23` at global route (-66.0 ps).
+  deep and sets the worst path of `top_t24` at global route (-63.5 ps). A
+  form that selects the next count by the request count was proven equal
+  and gained 33 ps on the free counts in logic-only timing, but the mapper
+  then made the same loop's replay-grant branch 56 ps slower, so the RTL
+  stayed frozen (`runs/top_route_3.rst`).
