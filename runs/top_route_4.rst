@@ -58,3 +58,11 @@ Detailed routing
 Fourteen threads, the committed 64 passes, from 17:57 on the machine's
 clock, with nothing else large beside it (the top's route has peaked at
 33 to 37 GB).
+After the first pass, 31 minutes in: 35,554 violations (``top_t23``
+37,362), peak 33.3 GB. The route, the ECO, fill, GDS and the sign-off run
+of ``top_t24`` were not finished when this record was written; ``make``
+resumes from the last saved stage.
+
+The routed ECO of the next stage runs the router over the whole level again
+(``runs/bank_route_3.rst``), which on the top has taken about as long as
+the route itself.
