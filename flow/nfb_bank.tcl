@@ -151,6 +151,10 @@ set cts_buffers          {BUFx8 BUFx12}
 set cts_cluster_size     20
 set cts_cluster_diameter 30
 set clock_gate_fanout    24
+# Registers that the builder hangs on a net between its levels get a leaf
+# buffer of their own (cts.tcl): bank_r7 clocked one such port register
+# 42.7 ps ahead of the mean arrival at SS, over the limit of 41.65 ps.
+set cts_branch_register_cell BUFx8
 set hold_margin_ps       10
 set hold_buffer_percent  20
 set input_buffers_at_pins 1
@@ -163,10 +167,12 @@ set input_buffers_at_pins 1
 # such net took 100 ps and the level read -47 ps after repair, against -18 ps.
 set global_route_options {-resistance_aware}
 
-# Slew is repaired 10% under the cells' limit at global route. At 0%, 20 to
+# Slew is repaired 20% under the cells' limit at global route. At 0%, 20 to
 # 25 window pins read up to 338 ps against 320 ps on the routed and
-# extracted bank_r6 at every corner (sign-off electrical check).
-set slew_margin_pct             10
+# extracted bank_r6 at every corner (sign-off electrical check); at 10%,
+# bank_r7 still read 321 ps at FF at four loads of a BUFx10 with 61 loads in
+# u_tag_pipe, whose global-route estimate had passed under the margin.
+set slew_margin_pct             20
 
 # Hold repair after global routing takes the smallest SLVT buffer alone,
 # whose delay keeps the most of its slow-corner share at the fast corner.

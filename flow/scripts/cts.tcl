@@ -157,6 +157,95 @@ foreach entry $sram_clocks {
 }
 
 # -----------------------------------------------------------------------------
+# Registers on branch nets
+# -----------------------------------------------------------------------------
+# The builder hangs a few registers on the nets between its levels, which
+# drive further tree buffers, so that they are clocked a level or more ahead
+# of the leaves: in bank_r7 the port register u_invalidate/requested, on a
+# third-level net, came 42.7 ps ahead of the mean arrival at SS against the
+# limit of 41.65 ps. Where cts_branch_register_cell names a cell, each such
+# register gets a buffer of that cell of its own, beside it, fed from the
+# branch net. The nets are found from the clock ports through the tree's
+# buffers, inverters and gates.
+proc clock_net_loads {net} {
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            lappend loads $iterm
+        }
+    }
+    return $loads
+}
+
+if {[info exists cts_branch_register_cell] && $cts_branch_register_cell ne ""} {
+    set branch_master [[ord::get_db] findMaster [cell_name $cts_branch_register_cell]]
+    if {$branch_master eq "NULL"} {
+        utl::error FLW 503 "cts_branch_register_cell: no cell [cell_name $cts_branch_register_cell]"
+    }
+    set nets {}
+    foreach port $clock_ports {
+        set bterm [$block findBTerm $port]
+        if {$bterm ne "NULL"} {
+            lappend nets [$bterm getNet]
+        }
+    }
+    set seen [dict create]
+    set branch_registers {}
+    while {[llength $nets] > 0} {
+        set net [lindex $nets 0]
+        set nets [lrange $nets 1 end]
+        if {[dict exists $seen [$net getName]]} {
+            continue
+        }
+        dict set seen [$net getName] 1
+        set drives_tree 0
+        set registers {}
+        foreach iterm [clock_net_loads $net] {
+            set inst [$iterm getInst]
+            set master [[$inst getMaster] getName]
+            if {[[$inst getMaster] isBlock]} {
+                continue
+            }
+            if {[regexp {^(BUF|INV|ICG|HB)} $master]} {
+                if {[regexp {^(BUF|INV)} $master]} {
+                    set drives_tree 1
+                }
+                foreach output [$inst getITerms] {
+                    if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                        lappend nets [$output getNet]
+                    }
+                }
+            } elseif {[[$iterm getMTerm] getName] eq $register_clock_pin} {
+                lappend registers $iterm
+            }
+        }
+        if {$drives_tree} {
+            foreach iterm $registers {
+                lappend branch_registers [list $iterm $net]
+            }
+        }
+    }
+    set index 0
+    foreach entry $branch_registers {
+        lassign $entry iterm net
+        set register [$iterm getInst]
+        set buffer [odb::dbInst_create $block $branch_master clkbuf_branch_$index]
+        set leaf [odb::dbNet_create $block clknet_branch_$index]
+        $leaf setSigType CLOCK
+        $iterm disconnect
+        $iterm connect $leaf
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm Y] connect $leaf
+        lassign [$register getLocation] x y
+        $buffer setLocation $x $y
+        $buffer setPlacementStatus PLACED
+        puts "cts: [$register getName] on [$buffer getName], off the branch net [$net getName]"
+        incr index
+    }
+    puts "cts: $index registers taken off branch nets"
+}
+
+# -----------------------------------------------------------------------------
 # Propagated clocks, legal placement and repair
 # -----------------------------------------------------------------------------
 # global_connect passes over cells that are kept from repair below, so the
