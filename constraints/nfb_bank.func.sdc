@@ -84,8 +84,7 @@ lappend core_outputs miss_valid miss_node miss_index
 lappend core_inputs  fill_valid fill_last fill_node fill_data
 lappend core_outputs completion_valid completion_index wake_conflict
 
-# offer and grant
-lappend core_inputs  grant_mask
+# offer (grant_mask has a budget of its own, below)
 lappend core_outputs offer_valid offer_mask
 
 # beat bus
@@ -99,6 +98,12 @@ set_input_delay  {*}$core -max 683 [get_ports $core_inputs]
 set_input_delay  {*}$core -min 25  [get_ports $core_inputs]
 set_output_delay {*}$core -max 583 [get_ports $core_outputs]
 set_output_delay {*}$core -min 0   [get_ports $core_outputs]
+
+# grant_mask passes the beat register's select logic, so the bank keeps
+# 200 ps at it; the top drives it straight from its grant register and keeps
+# 633 ps (Port Budgets, section 2.3).
+set_input_delay  {*}$core -max 633 [get_ports grant_mask]
+set_input_delay  {*}$core -min 25  [get_ports grant_mask]
 
 # =============================================================================
 # ring_clk ports

@@ -42,9 +42,10 @@ shift, so they start no timed path.
 -------------
 
 Every input and output of ``nfb_bank`` is registered next to its pin, with a buffer between the pin
-and the register. The one exception is ``grant_mask``, which passes one AND gate into the beat
-output register, because beat 0 leaves in the cycle after the top registers the grant. That gate
-fits in the 150 ps that the bank keeps at its inputs. The bank therefore needs only a small, fixed part of the cycle at each port, and
+and the register. The one exception is ``grant_mask``, which passes the beat output register's
+select logic (the grant, the offer, the read slot and the reset), because beat 0 leaves in the
+cycle after the top registers the grant. It has a budget of its own (section 2.3). The bank
+therefore needs only a small, fixed part of the cycle at each port, and
 the spine of the top gets the rest. The longest spine paths cross most of the 600 um width of the
 block, from a lane queue to the far bank or from a bank to the far lane, so they need nearly the
 whole cycle.
@@ -83,9 +84,20 @@ before the pin. The resulting budgets are given in the next table.
 Ports                           Input delay  Output delay  Share of the 833 ps cycle
 ==============================  ===========  ============  =====================================
 Every clk input but ``rst_n``   683 ps                     150 ps bank, 683 ps top
+and ``grant_mask``
+``grant_mask``                  633 ps                     200 ps bank, 633 ps top
 Every clk output                             583 ps        250 ps bank, 583 ps top
 ``rst_n``                       200 ps                     633 ps bank, 200 ps top
 ==============================  ===========  ============  =====================================
+
+``grant_mask`` needs the input buffer, the select logic, the setup, the uncertainty and the
+offset. On the routed partition of ``bank_r7`` the buffer and the three cells of that logic took
+88 ps at the slow corner, which with the rest comes to 182 ps, over the 150 ps of the other inputs
+(setup -21.8 ps at 683 ps). The bank keeps 200 ps there. The top drives ``grant_mask`` straight
+from its grant register, so its share needs only that register's clock to output and the spine
+wire: 633 - 56 = 577 ps remain for a wire of at most 300 ps. A rewrite of the select logic with
+the grant in the last gate alone was tried in synthesis and came out deeper (AND2, AO32 and a
+buffer for the mask, five cells for the valid), since the mapper sees no arrival time at the pin.
 
 Every clk input but ``rst_n`` also has a minimum delay of 25 ps, so the top must hold each such
 input for 25 ps after the mean clock arrival. An LVT scan flop's fastest clock to output at the

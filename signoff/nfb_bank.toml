@@ -39,6 +39,12 @@ driver    = "BUFx2_ASAP7_75t_R"
 load_ff   = 4.0
 
 [[timing.port]]
+name      = ["grant_mask*"]
+modes     = ["func"]
+input_ns  = [0.025, 0.633]     # the bank keeps 200 ps: input buffer and the beat register's select logic
+driver    = "BUFx2_ASAP7_75t_R"
+
+[[timing.port]]
 name      = ["*"]
 modes     = ["shift"]
 input_ns  = [0.025, 6.0]
