@@ -206,7 +206,12 @@ set eco_partition_clock_cell BUFx16f
 # databases built before.
 set partition_clock_cell     BUFx16f
 set eco_setup_margin_ps     5
-set eco_setup_moves         {vt_swap sizeup swap}
+# Setup repair swaps threshold voltage only, as in the partition, which
+# keeps every cell and wire in place: a router session after any wire change
+# goes over the whole level again (bank_r7), which on the top takes about as
+# long as its route (top_t22). Sizing in the partition's ECO (bank_r6) lost
+# setup in the rerouting.
+set eco_setup_moves         {vt_swap}
 set eco_hold_margin_ps      4
 set eco_hold_buffer_percent 5
 set eco_hold_cell           HB1xp67

@@ -186,45 +186,56 @@ dict for {name terms} [net_pins] {
 }
 puts "eco: $rerouted nets to route again"
 
+# Where no net changed and none is named for rerouting, the wires stand as
+# routed and the router is not started: a new router session goes over the
+# whole level again even then (bank_r7: 19 minutes, the same passes and
+# counts with 521 nets removed or none).
+set skip_routing [expr {$rerouted == 0 && [llength $reroute_nets] == 0}]
+if {$skip_routing} {
+    puts "eco: no net to route again, detailed routing skipped"
+}
+
 # The incremental route may report overflow in a few cells around the
 # repaired and moved cells (GRT-0116 on top_t21's ECO, which routed 965
 # nets); the detailed router below has the last word, and the stage stops on
 # any violation it leaves.
-global_route -end_incremental -allow_congestion -verbose \
-    -congestion_report_file $reports_dir/eco.congestion.rpt
+if {!$skip_routing} {
+    global_route -end_incremental -allow_congestion -verbose \
+        -congestion_report_file $reports_dir/eco.congestion.rpt
 
-# A new router session can stop with DRT-1231 on a pin of a net that no
-# repair touched, and a second run in the same session keeps the first one's
-# partial wiring as shorts. Such a net is named under eco_reroute_nets and
-# routed again from its guides in every run.
-foreach net $reroute_nets {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
+    # A new router session can stop with DRT-1231 on a pin of a net that no
+    # repair touched, and a second run in the same session keeps the first one's
+    # partial wiring as shorts. Such a net is named under eco_reroute_nets and
+    # routed again from its guides in every run.
+    foreach net $reroute_nets {
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+        }
     }
-}
 
-utl::teeStringBegin
-set failed [catch {
-    detailed_route \
-        -output_drc $reports_dir/eco.drc.rpt \
-        -output_maze $out_dir/eco.maze.log \
-        -droute_end_iter $route_end_iteration \
-        -drc_report_iter_step 10 \
-        -verbose 1
-} message]
-set log [utl::teeStringEnd]
-if {$failed} {
-    if {[regexp {Pin (\S+) does not have access point} $log -> pin]} {
-        set net [[$block findITerm $pin] getNet]
-        utl::error FLW 802 "detailed routing stopped at $pin: add [$net getName] to eco_reroute_nets"
+    utl::teeStringBegin
+    set failed [catch {
+        detailed_route \
+            -output_drc $reports_dir/eco.drc.rpt \
+            -output_maze $out_dir/eco.maze.log \
+            -droute_end_iter $route_end_iteration \
+            -drc_report_iter_step 10 \
+            -verbose 1
+    } message]
+    set log [utl::teeStringEnd]
+    if {$failed} {
+        if {[regexp {Pin (\S+) does not have access point} $log -> pin]} {
+            set net [[$block findITerm $pin] getNet]
+            utl::error FLW 802 "detailed routing stopped at $pin: add [$net getName] to eco_reroute_nets"
+        }
+        utl::error FLW 803 "detailed routing failed: $message"
     }
-    utl::error FLW 803 "detailed routing failed: $message"
-}
 
-set violations [detailed_route_num_drvs]
-if {$violations > 0} {
-    utl::error FLW 804 "$violations detailed routing violations"
+    set violations [detailed_route_num_drvs]
+    if {$violations > 0} {
+        utl::error FLW 804 "$violations detailed routing violations"
+    }
 }
 if {![design_is_routed]} {
     utl::error FLW 805 "unrouted nets after detailed routing"
