@@ -207,12 +207,16 @@ if {[info exists cts_branch_register_cell] && $cts_branch_register_cell ne ""} {
                 continue
             }
             if {[regexp {^(BUF|INV|ICG|HB)} $master]} {
-                if {[regexp {^(BUF|INV)} $master]} {
-                    set drives_tree 1
-                }
+                # A buffer or inverter counts as the tree's when its output
+                # drives a load; the builder's dummy loads, which balance a
+                # leaf's wire, drive none.
                 foreach output [$inst getITerms] {
                     if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
                         lappend nets [$output getNet]
+                        if {[regexp {^(BUF|INV)} $master]
+                            && [llength [clock_net_loads [$output getNet]]] > 0} {
+                            set drives_tree 1
+                        }
                     }
                 }
             } elseif {[[$iterm getMTerm] getName] eq $register_clock_pin} {
