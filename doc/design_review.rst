@@ -85,10 +85,10 @@ No.  State of the covering run
      path misses setup by 85.3 ps at SS (``l1_miss_ready`` into a clock gate, 45.9 fF on the
      port's net) with 0.555 ns of slew at the L1 input buffers, 135 um south of their pins
      (whole sign-off run, open in ``signoff/pending``).
-11   Sign-off IR check of the routed layouts: the bank (``bank_r7``) 0.325% VDD and 0.303% VSS
+11   Sign-off IR check of the routed layouts: the bank (``bank_r8``) 0.311% VDD and 0.266% VSS
      against 0.5%, the top (``top_t21``) 0.81% and 0.82% against 1.9%; the project's script at
      the top's virus estimate reads 1.77% and 1.73%. All are estimates.
-12   The sign-off power checks of ``bank_r7`` (17.57 mW) and ``top_t21`` (116.2 mW, 71.6 mW of
+12   The sign-off power checks of ``bank_r8`` (17.49 mW) and ``top_t21`` (116.2 mW, 71.6 mW of
      it in the macros) passed with the run-time SRAM views; their figures are estimates.
 ===  ==========================================================================================
 

@@ -67,4 +67,6 @@ bank_r5                ac4fb8e   final         -25.2     -2,030.9     2.6       
 bank_r6                a5defda   final         -26.6     -2,107.9     4.8        0         0      35,162      bank_route_2.rst
 bank_r7_groute         4ad89cb   global route  -21.1     -63.2        9.7        0         n/a    35,165      bank_route_3.rst
 bank_r7                da7ac9a   final         -18.2     -129.2       6.1        0         0      35,165      bank_route_3.rst
+bank_r8_groute         cc53bff   global route  -6.4      -11.9        7.4        0         n/a    34,945      bank_route_4.rst
+bank_r8                cc53bff   final         -2.5      -7.8         3.6        0         0      34,946      bank_route_4.rst
 =====================  ========  ============  ========  ===========  =========  ========  =====  ==========  =======================

@@ -7,7 +7,7 @@ each node to every lane that asked for it. It is built in ASAP7 for 1.2 GHz at
 the slow corner as one top level (`nfb_top`) and one hardened partition
 (`nfb_bank`) placed four times.
 
-![Routed node store bank](runs/nfb_bank_route_r7.png)
+![Routed node store bank](runs/nfb_bank_route_r8.png)
 
 ![Routed top level, partitions as abstracts](runs/nfb_top_route.png)
 
@@ -21,13 +21,13 @@ The design is **not signed off**. The RTL is frozen at commit 258aa3a: from
 there on an RTL change needs a reason from a run's report, a review finding
 or a failing test, named in its commit. The block outline is 600 x 240 um,
 with the four partitions frozen at 119.66 x 104.76 um (54.6% utilization at
-their floorplan, 60.7% routed) in a row along its north edge. The partition's
-seventh pass (`bank_r7`, `runs/bank_route_3.rst`) was built by `make` from the
-committed files alone on an emptied build folder, to GDS and its views, and
-a whole sign-off run on it is recorded in `runs/signoff.csv`: SIGNOFF OPEN,
-24 checks pass; open are slack (setup -21.8 ps at one input port's paths,
-TNS -0.16 ns), electrical (slew 1.1 ps over the limit at 4 pins, at FF only)
-and clocks (one port register 1.1 ps outside its band), which stand in
+their floorplan, 60.6% routed) in a row along its north edge. The partition's
+eighth pass (`bank_r8`, `runs/bank_route_4.rst`, commit cc53bff) was built by
+`make` from the committed files alone on a new machine, to GDS and its views,
+and a whole sign-off run on it is recorded in `runs/signoff.csv`: SIGNOFF
+OPEN, 25 checks pass; open are slack (setup -2.5 ps at 4 of 6,549 endpoints
+in the window's merge compare, TNS -7.8 ps) and electrical (slew up to 8.2 ps
+over the limit at 22 loads of one net, at FF only), which stand in
 `signoff/pending`. The top's frozen netlist was taken through the clock
 trunk, global route and a clean detailed route to GDS (`top_t21`, with a
 scan patch and the trunk's wire rule changed on its global-route database,
@@ -57,20 +57,20 @@ results, with the run and commit of each figure.
 | Line and branch coverage of the RTL | at least 90% | 100%, 100% (one exclusion) | `make coverage`, d3c8c75 |
 | Bank setup WNS at placement, slow | at least -42 ps | 0.0 ps | `bank_r1_place`, 07a3a70 |
 | Top setup WNS at placement, slow | at least -42 ps | -13.8 ps after scan stitching (functional paths met at detailed placement); frozen RTL -18.6 ps at detailed placement, -58.1 ps after stitching from a scan link load | `top_st17`, d3c8c75; `top_dp18`, `top_st18`, 258aa3a |
-| Bank setup / hold after routing | at least 0 | -21.8 ps / +6.6 ps | `bank_r7` sign-off run, da7ac9a |
-| Bank clock pin slew, TT | at most 60 ps | 27.7 ps | `bank_r7` sign-off run, da7ac9a |
+| Bank setup / hold after routing | at least 0 | -2.5 ps / +2.9 ps | `bank_r8` sign-off run, cc53bff |
+| Bank clock pin slew, TT | at most 60 ps | 30.7 ps | `bank_r8` sign-off run, cc53bff |
 | Top setup / hold after routing | at least 0 | -85.3 ps / -9.3 ps | `top_t21` sign-off run, frozen netlist 258aa3a, scan patch and trunk rule of 27f1a1a and 0ac5055 |
 | Clock insertion / skew across the hierarchy, slow | at most 595 ps / 100 ps | 467.7 ps / 102.8 ps (82.1 ps at TT, 71.4 ps at FF) | `make top-clock-check` on `top_t21` with `bank_r6` |
 | Top IR drop, routed | 1.9% | 0.81% VDD, 0.82% VSS on `test=workload`; 1.77% VDD, 1.73% VSS at the 165 mW virus estimate (estimates) | `top_t21` sign-off run; `ir.tcl` on `top_t21` |
-| Bank clock skew, slow | at most 80 ps | 63.1 ps (193.4 to 256.4 ps) | `make bank-clock-check` on `bank_r7`, da7ac9a |
+| Bank clock skew, slow | at most 80 ps | 36.6 ps (220.4 to 257.0 ps) | `make bank-clock-check` on `bank_r8`, cc53bff |
 | Bank cells (own) | about 26,000 | 26,332 at first synthesis | `runs/sizing.rst`, 8d1834f |
 | Top cells (own) | about 18,000 | 41,422 at first synthesis | `runs/sizing.rst`, 76c1e7a |
 | Bank utilization at floorplan | 54% | 54.6% on the frozen outline | `bank_r6`, a5defda |
-| SLVT share, bank | at most 28% | 8.3% | `make bank-utilization-check` on `bank_r7`, da7ac9a |
-| Bank IR drop, routed | 0.5% | 0.325% VDD, 0.303% VSS (estimate) | `bank_r7` sign-off run, da7ac9a |
+| SLVT share, bank | at most 28% | 8.3% | `make bank-utilization-check` on `bank_r8`, cc53bff |
+| Bank IR drop, routed | 0.5% | 0.311% VDD, 0.266% VSS (estimate) | `bank_r8` sign-off run, cc53bff |
 | Top IR drop on the floorplan grid | 1.9% | 0.60% floorplan, 1.49% VDD and 1.57% VSS on the placed cells (estimate) | `runs/top_ir_1.rst`, placement of `top_dp15` on the grid of this commit |
 | Top mutants caught, all / control | 26 of 30 / 14 of 20 | 26 of 30 / 15 of 20 | `runs/mutants.rst`, b860583 |
-| Bank mutants caught, all / control | 26 of 30 / 14 of 20 | 26 of 30 / 17 of 20 | `bank_r7` sign-off run, da7ac9a |
+| Bank mutants caught, all / control | 26 of 30 / 14 of 20 | 26 of 30 / 17 of 20 | `bank_r8` sign-off run, cc53bff |
 
 ## Build and test
 
@@ -101,16 +101,17 @@ project needs, not part of the repository.
 
 ## Open items
 
-- The bank (`bank_r7`) misses setup by 21.8 ps at sign-off on the paths
-  from the input `grant_mask[1]`, whose input delay leaves 66 ps for 88 ps
-  of buffer and logic (the flow's own worst is -18.2 ps); slew at 4 pins of
-  one net in `u_tag_pipe` reads 0.321 ns against 0.32 ns at FF only; and
-  `u_invalidate/requested` is clocked 42.7 ps ahead of the port registers'
-  mean against 41.65 ps. See `runs/bank_route_3.rst`.
-- The routed ECO's detailed routing, in a session of its own, routes the
-  whole level again from its guides even where no wire was removed
-  (`bank_r7`: the same seven passes and counts with 521 nets or none
-  rerouted).
+- The bank (`bank_r8`) misses setup by 2.5 ps at sign-off in the window's
+  merge compare: the routed ECO's threshold swaps reached -0.3 ps on the old
+  wires, and its detailed routing of two changed nets lost 2.2 ps. Slew at
+  22 of the 139 loads of one net in `u_tag_pipe` (a `BUFx10` from
+  placement) reads up to 0.328 ns against 0.32 ns at FF only; neither the
+  global route's repair nor the ECO splits that net. See
+  `runs/bank_route_4.rst`.
+- The routed ECO's detailed routing, in a session of its own, goes over the
+  whole level again even for a few changed nets (`bank_r8`: 20 min 36 s for
+  two nets, passes of 2,918 to 0 violations), so the ECO now skips it where
+  no net changed.
 - The bank's inputs now hold for 25 ps after the mean clock arrival (Port
   Budgets 2.3). The top must meet that, which flat timing across the
   hierarchy checks.
