@@ -78,7 +78,10 @@ No.  State of the covering run
      busiest cut of the spine holds 1,969 wires on M4 and M6 and 3,169 on all horizontal
      layers, 41.7% of the clear tracks; the worst single cuts are 50.4% on M4 and 50.6% on M6.
      The plan estimated about 2,200 on M4 and M6 at under 50%. The routed top detailed-routed
-     with no violation. Map and figures in ``runs/top_route_2.rst``.
+     with no violation. Map and figures in ``runs/top_route_2.rst``. The global route of
+     ``top_t25`` gives 2,068 wires on M4 and M6 and 3,175 on all horizontal layers (41.1%) at
+     the busiest cut, and worst single cuts of 50.7% on M4 and 53.7% on M6
+     (``runs/top_route_5.rst``); it has not been detailed-routed yet.
 10   The L1 pins stand on M7 along the north edges of ``u_bank1`` and ``u_bank2`` (x = 279.9 to
      319.8 um) and the L1 registers in the spine. In the routed top (``top_t21``) the L1 nets
      come down the channel between the two partitions on M7, not over them, and the worst L1

@@ -36,14 +36,15 @@ scan patch and the trunk's wire rule changed on its global-route database,
 (0.82% against 1.9%), power (116.2 mW, estimate), equiv, rtl and gatesim;
 slack (setup -85.3 ps from an L1 input port, hold -9.3 ps at FF), electrical
 (slew at the L1 ports' input buffers) and levels (the partition's run) are
-open. Its partition views carried no slew limit on their pins. A pass of
-the top from synthesis with the committed files, on the views of
-`bank_r7` that carry that limit (`top_t24`, `runs/top_route_4.rst`),
-reads -63.5 ps of setup (TNS -2.66 ns) and +7.2 ps of hold after global
-route's repair, with no overflow; the worst path is the pop loop into the
-steering's free counts. It was in detailed routing when this status was
-written, and its ECO, GDS and sign-off run are still to come (the earlier
-such pass, `top_t23`, was lost with its machine before its route ended).
+open. Its partition views carried no slew limit on their pins. The pass
+of the top from synthesis with the committed files on the views of
+`bank_r8` (`top_t25`, `runs/top_route_5.rst`, commit cc53bff) reads
+-35.9 ps of setup (TNS -0.27 ns) and +3.7 ps of hold after global route's
+repair, with no overflow; the worst path is the miss port's round-robin
+select into `l1_miss_node`, behind a placement buffer with 63 loads. Its
+detailed route, ECO, GDS and sign-off run are still to come: the two
+passes before it (`top_t23`, `top_t24`) were lost with their machines
+before their routes ended, and a session's runs end with the session.
 Every open item stands in `signoff/pending` with its figure.
 
 The table below gives the targets of the specification against the measured
@@ -107,7 +108,10 @@ project needs, not part of the repository.
   22 of the 139 loads of one net in `u_tag_pipe` (a `BUFx10` from
   placement) reads up to 0.328 ns against 0.32 ns at FF only; neither the
   global route's repair nor the ECO splits that net. See
-  `runs/bank_route_4.rst`.
+  `runs/bank_route_4.rst`. In a trial on a copy of the routed database,
+  `repair_design` in the ECO cleared the slew with one buffer, and sizing
+  in the ECO took setup to -47.6 ps after rerouting
+  (`runs/top_route_5.rst`); neither is in the committed flow yet.
 - The routed ECO's detailed routing, in a session of its own, goes over the
   whole level again even for a few changed nets (`bank_r8`: 20 min 36 s for
   two nets, passes of 2,918 to 0 violations), so the ECO now skips it where
@@ -126,14 +130,19 @@ project needs, not part of the repository.
   pins (190.2 ps).
 - The top's GDS of `top_t21` carries two one-off patches of its database
   (scan segment order, trunk wire rule), each matching a later script
-  change; `top_t24` builds the top from committed files alone, and its
+  change; `top_t25` builds the top from committed files alone, and its
   route, ECO and sign-off run are still to come.
+- High-fanout nets left by placement's repair bind at both levels: a
+  `BUFx10` with 139 loads misses slew in the bank, and one with 63 loads
+  sets the top's worst path at global route. Neither level's constraints
+  limit fanout.
 - The routed ECO's detailed routing goes over the whole top, not only the
   changed nets (`top_t22`: 14,681 violations after its first pass, stopped
   after 90 minutes), so it costs about as much as the top's route.
 - The top's pop loop, from a lane queue head's `popped` register through
   the steering's request counts into its free counts, is some thirty cells
-  deep and sets the worst path of `top_t24` at global route (-63.5 ps). A
+  deep and set the worst path of `top_t24` at global route (-63.5 ps); in
+  `top_t25` it is no longer the worst. A
   form that selects the next count by the request count was proven equal
   and gained 33 ps on the free counts in logic-only timing, but the mapper
   then made the same loop's replay-grant branch 56 ps slower, so the RTL
