@@ -96,6 +96,19 @@ foreach inst [$block getInsts] {
     dict set masters_before [$inst getName] [cell_footprint [[$inst getMaster] getName]]
 }
 
+# Every wire is kept as its net's global wire through the repair. Repair
+# under the incremental global route takes the wires of the nets around the
+# cells it changes, threshold swaps included: on top_t25's route, 707 swaps
+# and no other change left over a thousand nets unrouted, and the router's
+# new session then went over the whole level (as on every earlier ECO). A
+# net whose pins are unchanged gets its wire back below.
+foreach net [$block getNets] {
+    set wire [$net getWire]
+    if {![$net isSpecial] && $wire ne "NULL"} {
+        [odb::dbWire_create $net 1] append $wire
+    }
+}
+
 # -----------------------------------------------------------------------------
 # Repair
 # -----------------------------------------------------------------------------
@@ -172,18 +185,30 @@ global_connect
 # -----------------------------------------------------------------------------
 # Incremental routing
 # -----------------------------------------------------------------------------
-# Nets with changed pins
+# Nets with unchanged pins keep their wires, put back where repair took
+# them; nets with changed pins are routed again.
 set rerouted 0
+set restored 0
 dict for {name terms} [net_pins] {
+    set net [$block findNet $name]
+    set copy [$net getGlobalWire]
     if {[dict exists $pins_before $name] && [dict get $pins_before $name] eq $terms} {
-        continue
+        if {[$net getWire] eq "NULL" && $copy ne "NULL"} {
+            [odb::dbWire_create $net] append $copy
+            incr restored
+        }
+    } else {
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+        }
+        incr rerouted
     }
-    set wire [[$block findNet $name] getWire]
-    if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
+    if {$copy ne "NULL"} {
+        odb::dbWire_destroy $copy
     }
-    incr rerouted
 }
+puts "eco: $restored wires put back on nets with unchanged pins"
 puts "eco: $rerouted nets to route again"
 
 # Where no net changed and none is named for rerouting, the wires stand as
