@@ -134,6 +134,11 @@ set placement_regions {
 }
 set place_density    0.62
 set place_pad        1
+# Placement splits nets over 40 loads. bank_r8's placement had 27 such
+# nets, up to 139 loads on one BUFx10 in u_tag_pipe; with the limit, on the
+# same floorplan, 34 buffers split them all and setup after the placement's
+# repair stayed at 0.0 ps (trial, one thread).
+set place_max_fanout 40
 # Setup repair aims 10 ps past zero, which routing took back on earlier runs.
 set setup_margin_ps  10
 set detail_displacement {}
@@ -196,6 +201,10 @@ set eco_setup_margin_ps     5
 # -21.8 ps to -26.6 ps, where the repair's own estimate had not moved the
 # worst path.
 set eco_setup_moves         {vt_swap}
+# Slew is repaired 10% under the limit on the routed wires: in a trial on
+# bank_r8's routed database this put one buffer on the u_tag_pipe net that
+# read 0.328 ns at FF, and the flow's slew check then read none.
+set eco_slew_margin_pct     10
 set eco_hold_margin_ps      4
 set eco_hold_buffer_percent 5
 # SLVT delay cells keep the most of their slow-corner delay at the fast corner.

@@ -138,6 +138,12 @@ set placement_regions {}
 set place_density    0.55
 set place_pad        1
 set setup_margin_ps  0
+# Placement splits nets over 40 loads. top_t25's placement had 163 such
+# nets, and its routed worst path (-93.6 ps before the ECO) ran through a
+# BUFx10 with 63 loads whose far OAI21 load took 162.7 ps with its wire. On
+# the same floorplan, the limit added 230 cells and left the placement's
+# repaired setup at -196.0 ps, as without it (trial, four threads).
+set place_max_fanout 40
 
 # Cells that global placement pulls towards the L1 pins over the middle
 # partitions have to come down into the spine, about 100 um.
@@ -183,6 +189,11 @@ set clock_balance_ps     20
 # one segment to the far lane, and the same tree read -163.5 ps at global
 # route against -22.4 ps (top_t20, top_t21).
 set global_route_options {-resistance_aware}
+# Slew is repaired 20% under the cells' limit at global route, as in the
+# partition: repaired at the limit, top_t25's routed and extracted top read
+# 461 slew misses in the flow's check, up to 519.5 ps against 320 ps at
+# partition input pins fed along the spine.
+set slew_margin_pct      20
 set route_end_iteration  64
 set filler_cells         {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5}
 

@@ -138,6 +138,12 @@ if {[info exists eco_partition_clock_cell] && $eco_partition_clock_cell ne ""} {
     puts "eco: [llength $sized] partition clock drivers to $eco_partition_clock_cell"
 }
 
+# Slew and capacitance are repaired on the extracted wires first, slew
+# eco_slew_margin_pct under its limit, where the level's settings name it.
+if {[info exists eco_slew_margin_pct]} {
+    repair_design -slew_margin $eco_slew_margin_pct
+}
+
 repair_timing -setup -setup_margin $eco_setup_margin_ps -sequence $eco_setup_moves -skip_last_gasp
 
 # Hold repair takes the buffer with the most delay per area, and that delay

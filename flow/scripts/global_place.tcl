@@ -54,6 +54,12 @@ report_timing_summary global_place
 # -----------------------------------------------------------------------------
 # Electrical and setup repair
 # -----------------------------------------------------------------------------
+# Nets over place_max_fanout loads are split: placement's own buffering
+# follows slew alone and left one BUFx10 with 139 loads in the partition
+# (bank_r8), which missed slew at FF after routing.
+if {[info exists place_max_fanout] && $place_max_fanout > 0} {
+    set_max_fanout $place_max_fanout [current_design]
+}
 repair_design
 repair_timing -setup -setup_margin $setup_margin_ps -skip_last_gasp
 report_timing_summary global_place_repaired
