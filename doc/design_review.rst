@@ -81,18 +81,22 @@ No.  State of the covering run
      with no violation. Map and figures in ``runs/top_route_2.rst``. The global route of
      ``top_t25`` gives 2,068 wires on M4 and M6 and 3,175 on all horizontal layers (41.1%) at
      the busiest cut, and worst single cuts of 50.7% on M4 and 53.7% on M6
-     (``runs/top_route_5.rst``); it has not been detailed-routed yet.
+     (``runs/top_route_5.rst``); its detailed route ended with no violation (10,434 s).
 10   The L1 pins stand on M7 along the north edges of ``u_bank1`` and ``u_bank2`` (x = 279.9 to
      319.8 um) and the L1 registers in the spine. In the routed top (``top_t21``) the L1 nets
      come down the channel between the two partitions on M7, not over them, and the worst L1
      path misses setup by 85.3 ps at SS (``l1_miss_ready`` into a clock gate, 45.9 fF on the
      port's net) with 0.555 ns of slew at the L1 input buffers, 135 um south of their pins
-     (whole sign-off run, open in ``signoff/pending``).
+     (whole sign-off run). In ``top_t25`` (whole sign-off run) the same port sets the level's
+     worst path, -59.5 ps at SS into ``u_miss_port/pending[2][4]`` with 42.0 fF and 346 ps of
+     slew on the port's net; both are open in ``signoff/pending``.
 11   Sign-off IR check of the routed layouts: the bank (``bank_r8``) 0.311% VDD and 0.266% VSS
      against 0.5%, the top (``top_t21``) 0.81% and 0.82% against 1.9%; the project's script at
-     the top's virus estimate reads 1.77% and 1.73%. All are estimates.
-12   The sign-off power checks of ``bank_r8`` (17.49 mW) and ``top_t21`` (116.2 mW, 71.6 mW of
-     it in the macros) passed with the run-time SRAM views; their figures are estimates.
+     the top's virus estimate reads 1.77% and 1.73%. The top's ``top_t25`` reads 0.514% and
+     0.511% (whole sign-off run). All are estimates.
+12   The sign-off power checks of ``bank_r8`` (17.49 mW), ``top_t21`` (116.2 mW, 71.6 mW of
+     it in the macros) and ``top_t25`` (117.3 mW, 71.5 mW in the macros) passed with the
+     run-time SRAM views; their figures are estimates.
 ===  ==========================================================================================
 
 2 Second review of the plan

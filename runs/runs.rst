@@ -53,6 +53,8 @@ top_cts24              da7ac9a   clock tree    -60.7     -6,067.3     6.4       
 top_gr24               da7ac9a   global route  -63.5     -2,655.4     7.2        0         n/a    69,887      top_route_4.rst
 top_cts25              cc53bff   clock tree    -26.4     -149.7       4.6        n/a       n/a    69,412      top_route_5.rst
 top_gr25               cc53bff   global route  -35.9     -265.3       3.7        0         n/a    69,793      top_route_5.rst
+top_dr25               cc53bff   detail route  -93.6     -15,979.8    -7.5       n/a       0      69,793      top_route_5.rst
+top_t25                5bb7f15   final         -59.5     -2,503.2     -7.5       n/a       0      69,793      top_route_5.rst
 top_r2_cts             71d762d   clock tree    -304.4    -80,347.2    4.7        n/a       n/a    81,466      top_route_1.rst
 top_r2_groute          71d762d   global route  -343.4    -145,429.1   -16.0      0         n/a    82,976      top_route_1.rst
 top_r2                 71d762d   final         -322.2    -156,571.0   -15.5      0         0      82,976      top_route_1.rst

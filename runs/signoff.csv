@@ -22,16 +22,16 @@ nfb_top,bench_hit_latency_cycles,10
 nfb_top,bench_lane_beats_per_cycle,8
 nfb_top,bench_virus_from_ns,1251.6
 nfb_top,bench_virus_to_ns,2917.6
-nfb_top,cell_area_um2,8815.45
+nfb_top,cell_area_um2,8908.13
 nfb_top,core_area_um2,140156
 nfb_top,die_area_um2,144000
 nfb_top,excepted_endpoints,524
 nfb_top,exceptions,16
-nfb_top,hold_slack_ns,-0.009301
+nfb_top,hold_slack_ns,-0.007215
 nfb_top,max_delays_ns,0.833
 nfb_top,period_ns,0.833
-nfb_top,power_mw,116.179
-nfb_top,setup_slack_ns,-0.085331
+nfb_top,power_mw,117.262
+nfb_top,setup_slack_ns,-0.059508
 nfb_top,synth_cells,50493
 nfb_top,timed_endpoints,41716
-nfb_top,wire_length_um,1.45531e+06
+nfb_top,wire_length_um,1.48788e+06

@@ -9,7 +9,7 @@ the slow corner as one top level (`nfb_top`) and one hardened partition
 
 ![Routed node store bank](runs/nfb_bank_route_r8.png)
 
-![Routed top level, partitions as abstracts](runs/nfb_top_route.png)
+![Routed top level, partitions as abstracts](runs/nfb_top_route_t25.png)
 
 The specification is in `doc/` (start at `doc/specification.rst`), the port
 and register description in `doc/interface.rst`, and the run records in
@@ -28,23 +28,29 @@ and a whole sign-off run on it is recorded in `runs/signoff.csv`: SIGNOFF
 OPEN, 25 checks pass; open are slack (setup -2.5 ps at 4 of 6,549 endpoints
 in the window's merge compare, TNS -7.8 ps) and electrical (slew up to 8.2 ps
 over the limit at 22 loads of one net, at FF only), which stand in
-`signoff/pending`. The top's frozen netlist was taken through the clock
-trunk, global route and a clean detailed route to GDS (`top_t21`, with a
-scan patch and the trunk's wire rule changed on its global-route database,
-`runs/top_route_2.rst`), and a whole sign-off run on it is recorded in
-`runs/signoff.csv`: 26 checks pass, among them drc, lvs, routing, ir
-(0.82% against 1.9%), power (116.2 mW, estimate), equiv, rtl and gatesim;
-slack (setup -85.3 ps from an L1 input port, hold -9.3 ps at FF), electrical
-(slew at the L1 ports' input buffers) and levels (the partition's run) are
-open. Its partition views carried no slew limit on their pins. The pass
-of the top from synthesis with the committed files on the views of
-`bank_r8` (`top_t25`, `runs/top_route_5.rst`, commit cc53bff) reads
--35.9 ps of setup (TNS -0.27 ns) and +3.7 ps of hold after global route's
-repair, with no overflow; the worst path is the miss port's round-robin
-select into `l1_miss_node`, behind a placement buffer with 63 loads. Its
-detailed route, ECO, GDS and sign-off run are still to come: the two
-passes before it (`top_t23`, `top_t24`) were lost with their machines
-before their routes ended, and a session's runs end with the session.
+`signoff/pending`. The top's frozen netlist was built by `make` from
+synthesis on the views of `bank_r8` and taken to GDS (`top_t25`,
+`runs/top_route_5.rst`): the stages to detailed route at commit cc53bff,
+the routed ECO, fill and stream at 5bb7f15 (the ECO keeps the wires of
+nets whose pins it does not change, and on the top swaps thresholds
+alone). Its detailed route ended with no violation; a whole sign-off run
+on it is recorded in `runs/signoff.csv`: SIGNOFF OPEN, 25 checks pass, among them
+drc, lvs, routing, ir (0.51% against 1.9%), power (117.3 mW, estimate),
+equiv, rtl and gatesim. Open are
+slack (setup -59.5 ps at SS from the L1 input `l1_miss_ready`, 108
+endpoints, TNS -2.50 ns; hold -7.2 ps at FF at a lane input, 2
+endpoints), electrical (slew up to 0.520 ns against 0.32 ns at 449 pins
+at SS, the worst at partition inputs fed along the spine; one output over
+its capacitance limit), clocks (clock pin slew 74.5 ps against 60 ps at
+TT at 20 pins behind one clock-gate copy) and levels (the partition's
+run). The project's clock check passes at every corner (insertion at
+most 459.8 ps, skew across the hierarchy 94.6 ps at SS), and flat timing
+reads setup -89.7 ps at SS on the same L1 path and no hold miss, and in
+the shift mode leaves the first stages of two reset synchronizers
+unconstrained. The flow
+changes of the next pass (a fanout limit of 40 at placement, slew repair
+under the limit at the top's global route and in the partition's ECO,
+commit f6b816a) have not been run through routing yet.
 Every open item stands in `signoff/pending` with its figure.
 
 The table below gives the targets of the specification against the measured
@@ -60,14 +66,15 @@ results, with the run and commit of each figure.
 | Top setup WNS at placement, slow | at least -42 ps | -13.8 ps after scan stitching (functional paths met at detailed placement); frozen RTL -18.6 ps at detailed placement, -58.1 ps after stitching from a scan link load | `top_st17`, d3c8c75; `top_dp18`, `top_st18`, 258aa3a |
 | Bank setup / hold after routing | at least 0 | -2.5 ps / +2.9 ps | `bank_r8` sign-off run, cc53bff |
 | Bank clock pin slew, TT | at most 60 ps | 30.7 ps | `bank_r8` sign-off run, cc53bff |
-| Top setup / hold after routing | at least 0 | -85.3 ps / -9.3 ps | `top_t21` sign-off run, frozen netlist 258aa3a, scan patch and trunk rule of 27f1a1a and 0ac5055 |
-| Clock insertion / skew across the hierarchy, slow | at most 595 ps / 100 ps | 467.7 ps / 102.8 ps (82.1 ps at TT, 71.4 ps at FF) | `make top-clock-check` on `top_t21` with `bank_r6` |
-| Top IR drop, routed | 1.9% | 0.81% VDD, 0.82% VSS on `test=workload`; 1.77% VDD, 1.73% VSS at the 165 mW virus estimate (estimates) | `top_t21` sign-off run; `ir.tcl` on `top_t21` |
+| Top setup / hold after routing | at least 0 | -59.5 ps / -7.2 ps | `top_t25` sign-off run; stages to route cc53bff, ECO and fill 5bb7f15 |
+| Clock insertion / skew across the hierarchy, slow | at most 595 ps / 100 ps | 459.8 ps / 94.6 ps (72.3 ps at TT, 59.1 ps at FF) | `make top-clock-check` on `top_t25` with `bank_r8` |
+| Top IR drop, routed | 1.9% | 0.514% VDD, 0.511% VSS on `test=workload` (estimate); `top_t21`: 1.77% VDD, 1.73% VSS at the 165 mW virus estimate by `ir.tcl` | `top_t25` sign-off run; `ir.tcl` on `top_t21` |
 | Bank clock skew, slow | at most 80 ps | 36.6 ps (220.4 to 257.0 ps) | `make bank-clock-check` on `bank_r8`, cc53bff |
 | Bank cells (own) | about 26,000 | 26,332 at first synthesis | `runs/sizing.rst`, 8d1834f |
 | Top cells (own) | about 18,000 | 41,422 at first synthesis | `runs/sizing.rst`, 76c1e7a |
 | Bank utilization at floorplan | 54% | 54.6% on the frozen outline | `bank_r6`, a5defda |
 | SLVT share, bank | at most 28% | 8.3% | `make bank-utilization-check` on `bank_r8`, cc53bff |
+| SLVT share, top | at most 28% | 6.4% (utilization 42.5% of the core) | `make top-utilization-check` on `top_t25` |
 | Bank IR drop, routed | 0.5% | 0.311% VDD, 0.266% VSS (estimate) | `bank_r8` sign-off run, cc53bff |
 | Top IR drop on the floorplan grid | 1.9% | 0.60% floorplan, 1.49% VDD and 1.57% VSS on the placed cells (estimate) | `runs/top_ir_1.rst`, placement of `top_dp15` on the grid of this commit |
 | Top mutants caught, all / control | 26 of 30 / 14 of 20 | 26 of 30 / 15 of 20 | `runs/mutants.rst`, b860583 |
@@ -104,41 +111,35 @@ project needs, not part of the repository.
 
 - The bank (`bank_r8`) misses setup by 2.5 ps at sign-off in the window's
   merge compare: the routed ECO's threshold swaps reached -0.3 ps on the old
-  wires, and its detailed routing of two changed nets lost 2.2 ps. Slew at
-  22 of the 139 loads of one net in `u_tag_pipe` (a `BUFx10` from
-  placement) reads up to 0.328 ns against 0.32 ns at FF only; neither the
-  global route's repair nor the ECO splits that net. See
-  `runs/bank_route_4.rst`. In a trial on a copy of the routed database,
-  `repair_design` in the ECO cleared the slew with one buffer, and sizing
-  in the ECO took setup to -47.6 ps after rerouting
-  (`runs/top_route_5.rst`); neither is in the committed flow yet.
-- The routed ECO's detailed routing, in a session of its own, goes over the
-  whole level again even for a few changed nets (`bank_r8`: 20 min 36 s for
-  two nets, passes of 2,918 to 0 violations), so the ECO now skips it where
-  no net changed.
-- The bank's inputs now hold for 25 ps after the mean clock arrival (Port
-  Budgets 2.3). The top must meet that, which flat timing across the
-  hierarchy checks.
-- The routed top (`top_t21`) misses setup by 85.3 ps and slew at its L1
-  ports, whose input buffers lie about 135 um from the pins, and hold by
-  9.3 ps at FF at a lane input. Its partition views carried no slew limit on
-  their pins, so neither its repair nor the sign-off's slew check saw 1,509
-  partition input pins over 320 ps (up to 1.570 ns); the views now carry
-  the cells' limit, and flat timing's second worst path (-121.3 ps) is one
-  of those nets. The flow reads 266.7 ps of clock skew at SS
-  between the top's steering registers (442.6 ps) and the partitions' clock
-  pins (190.2 ps).
-- The top's GDS of `top_t21` carries two one-off patches of its database
-  (scan segment order, trunk wire rule), each matching a later script
-  change; `top_t25` builds the top from committed files alone, and its
-  route, ECO and sign-off run are still to come.
-- High-fanout nets left by placement's repair bind at both levels: a
-  `BUFx10` with 139 loads misses slew in the bank, and one with 63 loads
-  sets the top's worst path at global route. Neither level's constraints
-  limit fanout.
-- The routed ECO's detailed routing goes over the whole top, not only the
-  changed nets (`top_t22`: 14,681 violations after its first pass, stopped
-  after 90 minutes), so it costs about as much as the top's route.
+  wires, and its detailed routing lost 2.2 ps. Slew at 22 of the 139 loads
+  of one net in `u_tag_pipe` (a `BUFx10` from placement) reads up to
+  0.328 ns against 0.32 ns at FF only. See `runs/bank_route_4.rst`. The
+  flow of f6b816a splits nets over 40 loads at placement and repairs slew
+  in the ECO (one buffer on that net in a trial); it has not been run to
+  GDS yet.
+- The routed ECO's repair took the wires of the nets around every cell it
+  swapped (1,452 nets on `top_t25`), so each earlier ECO's router session
+  had those to route as well and went over the whole level (`bank_r8`:
+  20 min 36 s; `top_t22` and `top_t25`: stopped in the first pass). From
+  5bb7f15 the ECO puts those wires back. Whether a router session for a few
+  changed nets then stays short has not been measured, so the top's ECO
+  changes no wire (`flow/nfb_top.eco.tcl`) and leaves its hold misses
+  (-7.2 ps at FF) to the next route.
+- The bank's inputs hold for 25 ps after the mean clock arrival (Port
+  Budgets 2.3). Flat timing across the hierarchy on `top_t25` reads no
+  hold miss.
+- The routed top (`top_t25`) misses setup by 59.5 ps at SS from the L1
+  input `l1_miss_ready`, whose port drives 42.0 fF of wire (346 ps of slew)
+  to its input buffer; flat timing reads -89.7 ps on that path. Slew misses
+  at 449 pins at SS (up to 0.520 ns, the worst at partition input pins fed
+  along the spine), since the top's global route repaired slew at the limit
+  itself; f6b816a repairs it 20% under.
+- Clock pin slew at the top reads 74.5 ps against 60 ps at TT at 20 pins:
+  the tree gives a clock-gate copy's leaf of 8 registers spread over
+  53 x 120 um in `u_fill_aligner` a single `BUFx12`. The copies of a clock
+  gate are not grouped by their registers' places.
+- In the shift mode, flat timing leaves the first stages of the two reset
+  synchronizers (`u_core_reset`, `u_ring_reset`) unconstrained.
 - The top's pop loop, from a lane queue head's `popped` register through
   the steering's request counts into its free counts, is some thirty cells
   deep and set the worst path of `top_t24` at global route (-63.5 ps); in
