@@ -7,10 +7,10 @@ Georgina-NFB Integration Notes
 
 Georgina-NFB is placed once in each ray core, between the eight intersection lanes and the L1. It
 is a rectangle of about 600 x 240 um with the lane ports on the south edge in lane order, 75 um a
-lane, so that the lanes abut it. The L1 ports lie on M7 along about 40 um of the north edge, and
-the ring and test ports are on the west edge. The block routes on M1 to M7, and M8 and M9 carry its
-power meshes under bumps on a 50 um grid over the whole block. The ports are given in the
-Interface, section 2, and their budgets in the Port Budgets, section 1.
+lane, so that the lanes abut it. The L1 ports lie on M3, M5 and M7 along about 9 um at the centre
+of the north edge, and the ring and test ports are on the west edge. The block routes on M1 to M7,
+and M8 and M9 carry its power meshes under bumps on a 50 um grid over the whole block. The ports
+are given in the Interface, section 2, and their budgets in the Port Budgets, section 1.
 
 2 Clocks
 ========

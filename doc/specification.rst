@@ -533,8 +533,9 @@ complete, so two cycles suffice.
 -----------
 
 The block is a rectangle of about 600 x 240 um (2.5:1). The four partitions, about 112 x 98 um
-each, sit in a row along the north edge with 8 um channels. The row is 472 um wide and centred, and
-the top's own area continues west and east of it. The top's spine runs along the south edge. The
+each, sit in a row along the north edge with 8 um channels, except the middle one under the L1
+pins, which is just under 10 um wide. The row is centred, and the top's own area continues west
+and east of it. The top's spine runs along the south edge. The
 outline is fixed at RTL freeze from the measured track demand.
 
 The spine height is set by routing. About 2,200 signals cross it horizontally (an estimate): four
@@ -564,20 +565,23 @@ orientation.
 Each lane's input queue, 4:1 beat multiplexer and output registers sit under its 75 um segment of
 the south edge. The deferral queue macros, the steering and credit logic, the miss arbiter, the
 miss tables and the L1 registers sit at the centre of the spine. The top's cells are sparse in the
-spine, as expected for a bus spine. The channels carry only the ring and power. The pins are placed
-as listed below.
+spine, as expected for a bus spine. The outer channels carry only the ring and power. The middle
+channel keeps rows in its northern 20 um, which hold each L1 input's first buffer and each L1
+output's last buffer beside its pin, and all the L1 wires run down it to the spine. The pins are
+placed as listed below.
 
 ======================  ==========  =====  =====================================================
 Pins                    Edge        Count  Placement
 ======================  ==========  =====  =====================================================
 Lane request and beat   South       2,384  Lane order, 298 pins in each lane's 75 um
 ``clk``, ``rst_n``      South       2      Centre
-L1 miss and fill        North       313    M7 along the north edges of ``u_bank1`` and
-                                           ``u_bank2``, about 40 um at two M7 pitches a pin
+L1 miss and fill        North       313    Over the middle channel, about 9 um, on M3, M5
+                                           and M7 in turn
 Ring and test           West        27     No order required
 ======================  ==========  =====  =====================================================
 
-The L1 wires come down on M7 over ``u_bank1`` and ``u_bank2`` to their registers in the spine.
+The L1 wires come down the middle channel on M3, M5 and M7 to their registers in the spine, whose
+vertical tracks there they share with the ring and the supply straps.
 
 7.4 Clocks
 ----------

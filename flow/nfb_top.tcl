@@ -79,17 +79,26 @@ set pool_sram_gap    4.0
 set macro_halo       2.0
 set tap_distance     25
 
+# The middle channel, under the L1 pins, keeps rows in its northern 20 um
+# for the L1 ports' buffers, and all 313 L1 wires run down it to the spine.
+# At 8.064 um they took 155 of its 224 M3 tracks, 95 on M5 and 63 on M7 in a
+# trial global route of top_t25's placement, so it is widened to just under
+# the specification's 10 um, which also leaves 5.9 um rows between the halos.
+set l1_channel       9.9
+set l1_row_depth     20.0
+
 # -----------------------------------------------------------------------------
 # Pins
 # -----------------------------------------------------------------------------
 # Lane i's ports lie under its own segment of the south edge, in lane order.
-# The L1 ports sit on M7 along the north edges of the two middle partitions,
-# ring and test on the west edge, clock and reset at the south centre.
+# The L1 ports sit over the middle channel, ring and test on the west edge,
+# clock and reset at the south centre. The 313 L1 pins share M3, M5 and M7
+# in turn, which gives each layer a pin every 0.086 um over the channel.
 set lane_count       8
 set lane_pattern     lane_*
 set l1_pattern       l1_*
-set l1_layers        {M7}
-set l1_span          40.0
+set l1_layers        {M3 M5 M7}
+set l1_span          9.0
 set west_patterns    {ring_* test_mode scan_*}
 set centre_pins      {clk rst_n}
 set south_layers     {M3 M5}
@@ -149,9 +158,21 @@ set setup_margin_ps  0
 # repaired setup at -196.0 ps, as without it (trial, four threads).
 set place_max_fanout 40
 
-# Cells that global placement pulls towards the L1 pins over the middle
-# partitions have to come down into the spine, about 100 um.
-set detail_displacement {60 120}
+# The buffers of the L1 ports stand at their pins in the middle channel's
+# rows, which take no other cell at placement. Placed by their logic, they
+# stood about 107 um south of their pins, under the partitions, and each
+# port's driver took that wire: l1_miss_ready missed setup by 59.5 ps at
+# sign-off on top_t25 with 42.0 fF and 346 ps of slew on its port net.
+set pin_cell_ports   {l1_*}
+
+# Global placement leaves a few cells over the partitions near the L1 pins,
+# which legalization moves to the nearest free rows, under the partitions,
+# up to about 100 um away: on this floorplan 85 cells moved more than 20 um,
+# and u_miss_port's output inverters 95 to 106 um, after repair had sized
+# their nets where they stood. The cells are therefore legalized before
+# repair.
+set detail_displacement    {60 120}
+set legalize_before_repair 1
 
 # -----------------------------------------------------------------------------
 # Clock tree
@@ -209,6 +230,23 @@ set global_route_options {-resistance_aware}
 # 461 slew misses in the flow's check, up to 519.5 ps against 320 ps at
 # partition input pins fed along the spine.
 set slew_margin_pct      20
+
+# Capacitance is repaired 20% under the limits as well. On top_t25 the
+# AOI21x1 g_lane[7].u_lane_output/_4086_ drove one load 93 um away through
+# 23.3 fF of estimated wire, which passed the estimate's check against its
+# 23.04 fF limit, and read 26.8 fF once routed and extracted.
+set cap_margin_pct       20
+
+# Hold is repaired 15 ps over its target at global route, twice, the second
+# time on the route that follows the first repair. On top_t25 a single
+# repair at 10 ps left +3.7 ps at FF once the level was legalized and routed
+# again, and the routed and extracted level read -7.2 ps at a lane input
+# (lane_req_node[90]), whose input buffer's wire the estimate had put at
+# 20.8 fF against 14.1 fF extracted. At 25 ps the repair took 7,779
+# endpoints and had not ended after 100 minutes (trial, three threads); the
+# tree stage leaves 2,431 endpoints under 15 ps and 8,573 under 25 ps.
+set route_hold_margin_ps 15
+set route_hold_passes    2
 # M2 and M3 keep more of their tracks free at global route, so that the
 # detailed router finds room at the pins: on bank_r8's database the first
 # routing pass then left 11,130 violations against 13,587, for 17% less CPU,

@@ -16,11 +16,30 @@ repair_tie_fanout [get_lib_pins */[cell_name TIEHIx1]/H]
 buffer_ports -buffer_cell [cell_name BUFx2]
 
 # -----------------------------------------------------------------------------
+# Port buffers at their pins
+# -----------------------------------------------------------------------------
+# The buffers of the ports named in pin_cell_ports go to the row points
+# nearest their pins (port_buffers.tcl) and are held there through global
+# placement, so that each port's driver, or each buffer driving an output
+# pin, has a short wire to its pin.
+source [file dirname [info script]]/port_buffers.tcl
+set block [ord::get_db_block]
+set pin_cells {}
+if {[info exists pin_cell_ports] && [llength $pin_cell_ports] > 0} {
+    set pin_cells [concat \
+        [move_input_buffers_to_pins $pin_cell_ports $macro_halo 0 $clock_ports] \
+        [move_output_buffers_to_pins $pin_cell_ports $macro_halo 0]]
+}
+foreach name $pin_cells {
+    [$block findInst $name] setPlacementStatus FIRM
+}
+puts "global place: [llength $pin_cells] port buffers held at their pins"
+
+# -----------------------------------------------------------------------------
 # Placement regions
 # -----------------------------------------------------------------------------
 # Each region keeps the units named by its patterns inside its box, in um;
 # other cells may share it.
-set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 foreach {name box patterns} $placement_regions {
     set region [odb::dbRegion_create $block $name]
@@ -48,6 +67,71 @@ global_placement -timing_driven -routability_driven \
     -density   $place_density \
     -pad_left  $place_pad \
     -pad_right $place_pad
+
+# After global placement the port buffers join an exclusive region over the
+# rows between the partitions, the middle channel's, for the legalization
+# below, which moves every other cell out of the channel. The region goes
+# after it, so that repair and hold buffers may stand beside the port
+# buffers later. Left in the channel, the fill aligner's input registers were
+# clocked 94 ps after the level's mean at FF (trial at the tree stage). Held
+# in the region through global placement instead, the level placed with a
+# TNS of -43.0 ns against -0.59 ns, and with the region kept, the tree stage
+# found no legal site for 87 hold buffers (trials).
+set region NULL
+if {[llength $pin_cells] > 0} {
+    set partitions {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] eq $block_master} {
+            lappend partitions [$inst getBBox]
+        }
+    }
+    set partitions [lsort -command {apply {{a b} {expr {[$a xMin] - [$b xMin]}}}} $partitions]
+    set box {}
+    foreach row [$block getRows] {
+        set row_box [$row getBBox]
+        set between 0
+        foreach west [lrange $partitions 0 end-1] east [lrange $partitions 1 end] {
+            if {[$row_box xMin] >= [$west xMax] && [$row_box xMax] <= [$east xMin]
+                && [$row_box yMin] >= [$west yMin]} {
+                set between 1
+            }
+        }
+        if {!$between} continue
+        if {$box eq {}} {
+            set box [list [$row_box xMin] [$row_box yMin] [$row_box xMax] [$row_box yMax]]
+        } else {
+            lassign $box x0 y0 x1 y1
+            set box [list [expr {min($x0, [$row_box xMin])}] [expr {min($y0, [$row_box yMin])}] \
+                          [expr {max($x1, [$row_box xMax])}] [expr {max($y1, [$row_box yMax])}]]
+        }
+    }
+    if {$box eq {}} {
+        utl::error FLW 230 "no rows between the partitions for the port buffers"
+    }
+    set region [odb::dbRegion_create $block pin_cells]
+    $region setRegionType EXCLUSIVE
+    odb::dbBox_create $region {*}$box
+    set group [odb::dbGroup_create $region pin_cells]
+    foreach name $pin_cells {
+        set inst [$block findInst $name]
+        $group addInst $inst
+        $inst setPlacementStatus PLACED
+    }
+}
+
+# Where legalize_before_repair is set, the cells take legal sites before
+# repair, which then sizes and buffers the wires they will keep.
+if {$region ne "NULL" || ([info exists legalize_before_repair] && $legalize_before_repair)} {
+    if {[llength $detail_displacement] > 0} {
+        detailed_placement -max_displacement $detail_displacement
+    } else {
+        detailed_placement
+    }
+}
+if {$region ne "NULL"} {
+    odb::dbGroup_destroy $group
+    odb::dbRegion_destroy $region
+}
 estimate_parasitics -placement
 report_timing_summary global_place
 

@@ -55,12 +55,15 @@ proc legalize_and_route {tag} {
     estimate_parasitics -global_routing
 }
 
-# Slew is repaired to slew_margin_pct under the limits, where the level's
-# settings name one: the estimate of global routing reads lower than the
-# extracted routed wires.
+# Slew and capacitance are repaired to slew_margin_pct and cap_margin_pct
+# under the limits, where the level's settings name them: the estimate of
+# global routing reads lower than the extracted routed wires.
 set design_margins {}
 if {[info exists slew_margin_pct] && $slew_margin_pct > 0} {
-    set design_margins [list -slew_margin $slew_margin_pct]
+    lappend design_margins -slew_margin $slew_margin_pct
+}
+if {[info exists cap_margin_pct] && $cap_margin_pct > 0} {
+    lappend design_margins -cap_margin $cap_margin_pct
 }
 repair_design {*}$design_margins
 legalize_and_route design
@@ -71,23 +74,38 @@ if {[remove_buffer_chains] > 0} {
     repair_timing -setup -setup_margin $setup_margin_ps -skip_last_gasp
     legalize_and_route setup_again
 }
-# Hold repair takes the buffer with the most delay for its area, and that
-# delay exceeds the setup slack of many port paths. Where route_hold_cells
-# names a cell, hold repair here gets that cell alone, with its own setup
-# margins and buffer share.
+# Hold is repaired route_hold_margin_ps over its target where the level's
+# settings name that margin, else hold_margin_ps as after the tree. Hold
+# repair takes the buffer with the most delay for its area, and that delay
+# exceeds the setup slack of many port paths. Where route_hold_cells names a
+# cell, hold repair here gets that cell alone, with its own setup margin and
+# buffer share.
 set hold_margin         $hold_margin_ps
 set hold_setup_margin   $setup_margin_ps
 set hold_buffer_share   $hold_buffer_percent
+if {[info exists route_hold_margin_ps]} {
+    set hold_margin $route_hold_margin_ps
+}
 if {[info exists route_hold_cells] && [llength $route_hold_cells] > 0} {
     set_dont_use [get_lib_cells {*/BUF* */HB*}]
     unset_dont_use [get_lib_cells */[cell_name {*}$route_hold_cells]]
-    set hold_margin       $route_hold_margin_ps
     set hold_setup_margin $route_hold_setup_margin_ps
     set hold_buffer_share $route_hold_buffer_percent
 }
 repair_timing -hold -setup_margin $hold_setup_margin -hold_margin $hold_margin \
     -max_buffer_percent $hold_buffer_share
 legalize_and_route repaired
+
+# Where the level's settings ask for more hold passes, hold is repaired
+# again on each new route, which takes back what legalizing the buffers and
+# routing them lost.
+if {[info exists route_hold_passes]} {
+    for {set pass 2} {$pass <= $route_hold_passes} {incr pass} {
+        repair_timing -hold -setup_margin $hold_setup_margin -hold_margin $hold_margin \
+            -max_buffer_percent $hold_buffer_share
+        legalize_and_route hold_$pass
+    }
+}
 
 set violations [check_placement -verbose -report_file_name $reports_dir/global_route.placement.txt]
 if {$violations > 0} {

@@ -34,9 +34,16 @@ while not layer.at_end():
     view.set_layer_properties(layer, properties)
     layer.next()
 
-# The picture takes the outline's proportions, 1200 pixels wide.
-view.zoom_fit()
-outline = view.active_cellview().cell.bbox()
+# The picture takes the outline's proportions, 1200 pixels wide. BOX, in um
+# as "x0 y0 x1 y1", draws that part of the layout alone.
 width = 1200
-height = int(width * outline.height() / outline.width()) + 60
+if "BOX" in os.environ:
+    x0, y0, x1, y1 = (float(value) for value in os.environ["BOX"].split())
+    box = pya.DBox(x0, y0, x1, y1)
+    height = int(width * box.height() / box.width())
+    view.zoom_box(box)
+else:
+    view.zoom_fit()
+    outline = view.active_cellview().cell.bbox()
+    height = int(width * outline.height() / outline.width()) + 60
 view.save_image(os.environ["PNG"], width, height)

@@ -116,32 +116,45 @@ proc place_partition_macros {} {
 # All four partitions stand upright, so that one abstract serves them. Each
 # is placed on a multiple of the M3 and M5 pitches, which keeps its pins on
 # the top's tracks. The channels between them lose their rows, because they
-# carry only the ring and power.
+# carry only the ring and power, except the middle one under the L1 pins:
+# it is l1_channel wide and keeps its rows for l1_row_depth from the north,
+# where the L1 ports' buffers stand at their pins.
 proc place_top_macros {} {
     global core_x0 core_y0 core_x1 core_y1 dbu block
-    global block_master block_channel pool_sram_master pool_sram_gap macro_halo
+    global block_master block_channel l1_channel l1_row_depth
+    global pool_sram_master pool_sram_gap macro_halo
 
     set blocks [macros_of $block_master]
     if {[llength $blocks] == 0} {
         utl::error FLW 113 "no $block_master found"
     }
     lassign [master_size [lindex $blocks 0]] block_width block_height
-    set row_width [expr {[llength $blocks] * $block_width + ([llength $blocks] - 1) * $block_channel}]
+    set widths [lrepeat [expr {[llength $blocks] - 1}] $block_channel]
+    set l1_index [expr {[llength $blocks] / 2 - 1}]
+    lset widths $l1_index $l1_channel
+    set row_width [expr {[llength $blocks] * $block_width + [tcl::mathop::+ {*}$widths]}]
     set x [expr {($core_x0 + $core_x1 - $row_width) / 2.0}]
     set y [expr {floor(($core_y1 - $block_height) / $::pin_pitch + 1e-6) * $::pin_pitch}]
     set step 0.144
     set previous {}
     set channels {}
-    foreach inst $blocks {
+    foreach inst $blocks width [concat $widths 0] {
         set snapped [expr {round($x / $step) * $step}]
         place_macro -macro_name [$inst getName] -location [list $snapped $y] -orientation R0 -exact
         $inst setPlacementStatus FIRM
         report_macro $inst R0
         if {$previous ne ""} {
-            lappend channels [[$previous getBBox] xMax] [[$inst getBBox] xMin] [[$inst getBBox] yMin]
+            set kept_from [[$inst getBBox] yMax]
+            if {[llength $channels] / 4 == $l1_index} {
+                set kept_from [expr {$kept_from - round($l1_row_depth * $dbu)}]
+            }
+            lappend channels [[$previous getBBox] xMax] [[$inst getBBox] xMin] [[$inst getBBox] yMin] $kept_from
+            puts [format "macro channel %.3f um wide at x = %.3f um" \
+                [expr {([[$inst getBBox] xMin] - [[$previous getBBox] xMax]) / double($dbu)}] \
+                [expr {[[$previous getBBox] xMax] / double($dbu)}]]
         }
         set previous $inst
-        set x [expr {$x + $block_width + $block_channel}]
+        set x [expr {$x + $block_width + $width}]
     }
 
     set pool_srams [macros_of $pool_sram_master]
@@ -159,8 +172,9 @@ proc place_top_macros {} {
     set channel_rows {}
     foreach row [$block getRows] {
         set box [$row getBBox]
-        foreach {channel_x0 channel_x1 channel_y0} $channels {
-            if {[$box xMin] >= $channel_x0 && [$box xMax] <= $channel_x1 && [$box yMin] >= $channel_y0} {
+        foreach {channel_x0 channel_x1 channel_y0 kept_from} $channels {
+            if {[$box xMin] >= $channel_x0 && [$box xMax] <= $channel_x1 && [$box yMin] >= $channel_y0
+                && [$box yMin] < $kept_from} {
                 lappend channel_rows $row
                 break
             }

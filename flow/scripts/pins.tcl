@@ -105,8 +105,9 @@ proc place_partition_pins {} {
 # -----------------------------------------------------------------------------
 # Lane i's bits of every lane bus sit under the lane's own segment of the
 # south edge, interface by interface. Clock and reset take the south
-# centre, between lanes 3 and 4. The L1 ports lie on M7 along the north
-# edges of the two middle partitions, centred on the channel between them.
+# centre, between lanes 3 and 4. The L1 ports lie over the channel between
+# the two middle partitions, centred on it, so that their buffers can stand
+# in its rows.
 proc place_top_pins {} {
     global block dbu die_x0 die_x1 die_y1 die_width centre core_x0 core_x1
     global lane_count lane_pattern l1_pattern l1_layers l1_span west_patterns centre_pins
