@@ -693,10 +693,70 @@ feed a single M9 strap and read about 1.6 times the pad's drop. ``make top-bumps
 points from the top's grid to ``signoff/nfb_top.bumps.toml``.
 
 The grid is checked by a static IR analysis on the floorplan, with the estimate above, before
-placement. The spine's beat drivers and the SRAM edges are the expected hot spots. The first routed
-database is analysed and its hot spots are cleared by a scripted ECO on that database, for which
-spare tracks are left on M7 and M8 over the spine and the SRAM edges. Measured drops before and
-after the ECO are in the run records.
+placement. The spine's beat drivers and the SRAM edges are the expected hot spots. Each level's
+routed database is analysed by the sign-off IR check, and its hot spots are cleared by a scripted
+ECO on that database (section 8.2).
+
+8.1 Hot spots
+-------------
+
+A hot spot is a tile of a level's sign-off drop map, over the virus window, whose worst supply pin
+drops more than half of the level's share: 0.25% in a partition and 0.95% at the top. The tiles
+are 2.7 um square in a partition, one M5 strap pitch, and 5 um at the top. The virus window
+leaves out the refills, and at the top the fill phase alone drops more than the virus window
+(1.030% against 0.749% on VDD in ``top_t25``). Static drop is linear in the load current, so a
+node below half its share in each window stays within the share under a virus that reads and
+refills at once.
+
+The hot spots found on the routed databases before the ECO are listed below, with the highest
+tiles below the threshold where a level has none.
+
+==============  ====  ===============  =======  ================================  ====================================
+Level, run      Rail  Place (um)       Drop     Worst pin                         Cause
+==============  ====  ===============  =======  ================================  ====================================
+``bank_r9``     VDD   (40.8, 103.4)    0.310%   ``clkbuf_sram_0``                 SRAM edge (hot spot)
+``bank_r9``     VSS   (40.8, 103.7)    0.268%   ``clkbuf_sram_0``                 SRAM edge (hot spot)
+``bank_r9``     VDD   (16.1, 9.4)      0.245%   ``u_beat_out`` beat registers     beat drivers (below threshold)
+``top_t25``     VDD   (108.4, 183.4)   0.749%   ``u_bank0`` supply pins           partition load (below threshold)
+``top_t25``     VDD   (360.6, 11.1)    0.746%   beat bus repeaters at the lanes   beat drivers (below threshold)
+``top_t25``     VDD   (290.1, 129.3)   1.030%   fill bus repeaters                L1 buffers under the middle channel
+                                                                                  (hot spot in the fill phase trial)
+==============  ====  ===============  =======  ================================  ====================================
+
+The partition's hot spot is the SRAM clock buffer in the top row beside the west tag SRAM. The
+M5 straps next to the SRAM's halo stop at the last M6 strap, 4.3 um below that row, so the row's
+rails carry the buffer's current 1.4 um from the nearest via stack. Its beat registers and output
+buffers along the south edge come next. At the top the sign-off check draws each partition's
+whole current at the middle of its supply pins, which gives the partitions' centres as the worst
+points, and the repeaters of the beat buses at the lane output multiplexers along the south edge
+of the spine lie between bumps. The fill phase of ``top_t25`` (a trial window, not the sign-off
+window) peaks at the repeaters that carry the fill bus from the L1 ports, under the middle channel
+between ``u_bank1`` and ``u_bank2``.
+
+8.2 IR ECO
+----------
+
+The ECO runs on each level's final database after the frozen flow (``make bank-ir-eco``, ``make
+top-ir-eco``) and changes no cell, pin or signal wire. It copies every supply strap of one layer,
+M5 in a partition and M7 at the top, onto free tracks between the grid's straps, together with
+the via stacks to the rails and the vias to the layers above and below that the grid has at the
+same places. Each copy keeps only the spans that clear every other net's shape by 80 to 100 nm
+and the vias that land on metal of their own net, and is placed at the shift that joins the most
+vias. The grid leaves no M8 track free, since its 2 um straps stand at the 1 um spacing that the
+kit requires beside wide metal, and reserves none on M7. The ECO therefore takes the M5 and M7
+tracks that routing left free. Each level has its own sign-off configuration for the ECO
+(``signoff/nfb_bank.ir_eco.toml``, ``signoff/nfb_top.ir_eco.toml``), which holds the final
+database as its frozen start and states the targets below as goals. The measured figures are
+estimates, since they rest on the typical-only SRAM views, and are recorded in
+``runs/ir_eco_1.rst``.
+
+======================  ================  ================  ===========================
+Figure                  Partition target  Top target        Measured after the ECO
+======================  ================  ================  ===========================
+IR peak, either rail    0.25%             0.95%             0.244% (``bank_r9``),
+                                                            0.680% (``top_t25``)
+Hot spots left          none              none              none at either level
+======================  ================  ================  ===========================
 
 9 Test and scan
 ===============
