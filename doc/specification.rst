@@ -566,8 +566,9 @@ Each lane's input queue, 4:1 beat multiplexer and output registers sit under its
 the south edge. The deferral queue macros, the steering and credit logic, the miss arbiter, the
 miss tables and the L1 registers sit at the centre of the spine. The top's cells are sparse in the
 spine, as expected for a bus spine. The outer channels carry only the ring and power. The middle
-channel keeps rows in its northern 20 um, which hold each L1 input's first buffer and each L1
-output's last buffer beside its pin, and all the L1 wires run down it to the spine. The pins are
+channel keeps its rows over its whole length. Its northern rows hold each L1 input's first buffer
+and each L1 output's last buffer beside its pin, and all the L1 wires run down it to the spine,
+with their repeaters in its rows. The pins are
 placed as listed below.
 
 ======================  ==========  =====  =====================================================

@@ -79,13 +79,16 @@ set pool_sram_gap    4.0
 set macro_halo       2.0
 set tap_distance     25
 
-# The middle channel, under the L1 pins, keeps rows in its northern 20 um
-# for the L1 ports' buffers, and all 313 L1 wires run down it to the spine.
-# At 8.064 um they took 155 of its 224 M3 tracks, 95 on M5 and 63 on M7 in a
-# trial global route of top_t25's placement, so it is widened to just under
-# the specification's 10 um, which also leaves 5.9 um rows between the halos.
+# The middle channel, under the L1 pins, keeps its rows over its whole
+# length. Its northern rows hold the L1 ports' buffers, and all 313 L1 wires
+# run down it to the spine. At 8.064 um they took 155 of its 224 M3 tracks,
+# 95 on M5 and 63 on M7 in a trial global route of top_t25's placement, so
+# it is widened to just under the specification's 10 um, which also leaves
+# 5.9 um rows between the halos. With rows in its northern 20 um alone,
+# global route's repair put buffers on the L1 wires 40 um from any row,
+# which the resizer's legalizer could not place (DPL-0036, top_t26).
 set l1_channel       9.9
-set l1_row_depth     20.0
+set l1_row_depth     105.0
 
 # -----------------------------------------------------------------------------
 # Pins
@@ -231,11 +234,14 @@ set global_route_options {-resistance_aware}
 # partition input pins fed along the spine.
 set slew_margin_pct      20
 
-# Capacitance is repaired 20% under the limits as well. On top_t25 the
-# AOI21x1 g_lane[7].u_lane_output/_4086_ drove one load 93 um away through
-# 23.3 fF of estimated wire, which passed the estimate's check against its
-# 23.04 fF limit, and read 26.8 fF once routed and extracted.
-set cap_margin_pct       20
+# Capacitance is repaired at the limits. On top_t25 the AOI21x1
+# g_lane[7].u_lane_output/_4086_ drove one load 93 um away through 23.3 fF
+# of estimated wire, which passed the estimate's check against its 23.04 fF
+# limit, and read 26.8 fF once routed and extracted. With a margin of 20%,
+# top_t26's repair was still in its first pass over 72,212 nets when it
+# stopped on the error above after 28 minutes, against 49 minutes for the
+# whole of top_t25's global route stage, so the margin waits until its run
+# time is known.
 
 # Hold is repaired 15 ps over its target at global route, twice, the second
 # time on the route that follows the first repair. On top_t25 a single
