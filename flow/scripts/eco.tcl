@@ -191,37 +191,27 @@ global_connect
 # -----------------------------------------------------------------------------
 # Incremental routing
 # -----------------------------------------------------------------------------
-# Nets with unchanged pins keep their wires, put back where repair took
-# them; nets with changed pins are routed again.
-set rerouted 0
-set restored 0
+# Nets with unchanged pins keep their wires; nets with changed pins are
+# routed again. A net named under eco_reroute_nets is routed again from its
+# guides in every run: a new router session can stop with DRT-1231 on a pin
+# of a net that no repair touched, and a second run in the same session
+# keeps the first one's partial wiring as shorts.
+set changed_nets {}
 dict for {name terms} [net_pins] {
-    set net [$block findNet $name]
-    set copy [$net getGlobalWire]
-    if {[dict exists $pins_before $name] && [dict get $pins_before $name] eq $terms} {
-        if {[$net getWire] eq "NULL" && $copy ne "NULL"} {
-            [odb::dbWire_create $net] append $copy
-            incr restored
-        }
-    } else {
-        set wire [$net getWire]
-        if {$wire ne "NULL"} {
-            odb::dbWire_destroy $wire
-        }
-        incr rerouted
-    }
-    if {$copy ne "NULL"} {
-        odb::dbWire_destroy $copy
+    if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne $terms} {
+        lappend changed_nets $name
     }
 }
-puts "eco: $restored wires put back on nets with unchanged pins"
-puts "eco: $rerouted nets to route again"
+foreach net $reroute_nets {
+    lappend changed_nets [$net getName]
+}
+puts "eco: [llength $changed_nets] nets to route again"
 
 # Where no net changed and none is named for rerouting, the wires stand as
 # routed and the router is not started: a new router session goes over the
 # whole level again even then (bank_r7: 19 minutes, the same passes and
 # counts with 521 nets removed or none).
-set skip_routing [expr {$rerouted == 0 && [llength $reroute_nets] == 0}]
+set skip_routing [expr {[llength $changed_nets] == 0}]
 if {$skip_routing} {
     puts "eco: no net to route again, detailed routing skipped"
 }
@@ -233,18 +223,36 @@ if {$skip_routing} {
 if {!$skip_routing} {
     global_route -end_incremental -allow_congestion -verbose \
         -congestion_report_file $reports_dir/eco.congestion.rpt
+}
 
-    # A new router session can stop with DRT-1231 on a pin of a net that no
-    # repair touched, and a second run in the same session keeps the first one's
-    # partial wiring as shorts. Such a net is named under eco_reroute_nets and
-    # routed again from its guides in every run.
-    foreach net $reroute_nets {
-        set wire [$net getWire]
+# The wires go back after the incremental route's end, which takes the wires
+# of the nets it routes again, unchanged nets beside swapped and moved cells
+# among them. Put back before that end, on a trial ECO of bank_r8 that added
+# nine cells, 402 unchanged nets lost their wires again, and the router's
+# first pass left 2,939 violations against 455 with them kept.
+set changed [dict create]
+foreach name $changed_nets {
+    dict set changed $name 1
+}
+set restored 0
+foreach net [$block getNets] {
+    set copy [$net getGlobalWire]
+    set wire [$net getWire]
+    if {[dict exists $changed [$net getName]]} {
         if {$wire ne "NULL"} {
             odb::dbWire_destroy $wire
         }
+    } elseif {$wire eq "NULL" && $copy ne "NULL"} {
+        [odb::dbWire_create $net] append $copy
+        incr restored
     }
+    if {$copy ne "NULL"} {
+        odb::dbWire_destroy $copy
+    }
+}
+puts "eco: $restored wires put back on nets with unchanged pins"
 
+if {!$skip_routing} {
     utl::teeStringBegin
     set failed [catch {
         detailed_route \
