@@ -11,7 +11,7 @@ source [file join [file dirname [info script]] nfb_bank.tcl]
 # left -3.4 ps on its estimate and -4.7 ps at sign-off, the worst path then a
 # port path's wire (fill_valid into u_fill_write/fill_seen, 80 um). With the
 # wires kept through the incremental route's end as well, the same repair
-# read -5.3 ps on the ECO's estimate (trials, three threads).
+# read -5.9 ps at sign-off (trials, three threads, runs/bank_eco_1.rst).
 set eco_setup_margin_ps 10
 set eco_setup_moves     "vt_swap,sizeup"
 
