@@ -566,9 +566,8 @@ Each lane's input queue, 4:1 beat multiplexer and output registers sit under its
 the south edge. The deferral queue macros, the steering and credit logic, the miss arbiter, the
 miss tables and the L1 registers sit at the centre of the spine. The top's cells are sparse in the
 spine, as expected for a bus spine. The outer channels carry only the ring and power. The middle
-channel keeps its rows over its whole length. Its northern rows hold each L1 input's first buffer
-and each L1 output's last buffer beside its pin, and all the L1 wires run down it to the spine,
-with their repeaters in its rows. The pins are
+channel keeps rows in its northern 20 um, which hold each L1 input's first buffer and each L1
+output's last buffer beside its pin, and all the L1 wires run down it to the spine. The pins are
 placed as listed below.
 
 ======================  ==========  =====  =====================================================
@@ -741,7 +740,7 @@ The ECO runs on each level's final database after the frozen flow (``make bank-i
 top-ir-eco``) and changes no cell, pin or signal wire. It copies every supply strap of one layer,
 M5 in a partition and M7 at the top, onto free tracks between the grid's straps, together with
 the via stacks to the rails and the vias to the layers above and below that the grid has at the
-same places. Each copy keeps only the spans that clear every other net's shape by 80 to 100 nm
+same places. Each copy keeps only the spans that clear every other net's shape by 50 to 100 nm
 and the vias that land on metal of their own net, and is placed at the shift that joins the most
 vias. The grid leaves no M8 track free, since its 2 um straps stand at the 1 um spacing that the
 kit requires beside wide metal, and reserves none on M7. The ECO therefore takes the M5 and M7

@@ -102,8 +102,9 @@ Hold endpoints below 0     none                 none                 2 SS, 1 TT,
 Insertion, latest (SS)     261.1 ps             261.2 ps             459.8 ps             461.0 ps
 Skew (SS)                  40.3 ps              40.3 ps              94.6 ps (all)        94.4 ps (all)
 Clock pin slew (TT)        32.3 ps              32.3 ps              74.5 ps              75.2 ps
-Router violations          0                    0                    0                    not run
-DRC deck                   pass                 pass                 pass                 not run
+Router violations          0                    0                    0                    0
+LVS                        pass                 pass                 pass                 pass
+DRC deck                   pass                 pass                 pass                 pass
 =========================  ===================  ===================  ===================  ===================
 
 The runs are these, all with two jobs:
@@ -121,7 +122,8 @@ The runs are these, all with two jobs:
   the whole sign-off run of ``top_t25`` (``runs/top_route_5.rst``).
 - ``top_t25`` after: ``signoff run signoff/nfb_top.ir_eco.toml -D
   bank_gds=build/nfb_bank/final.gds --only power,ir``, then ``--only
-  frozen,timing``, and the clock check on the latter's output.
+  frozen,timing`` and ``--only routing,drc,lvs``, and the clock check on
+  the output of the timing run.
 
 The sign-off lines of the IR checks:
 
@@ -136,7 +138,7 @@ The sign-off lines of the IR checks:
    top_t25 after    drop/VDD  0.68043 % (at most 1.9), 4.76 mV at place30142 (360.558, 11.07)
                     drop/VSS  0.63714 % (at most 1.9), 4.46 mV at place30219 (338.58, 21.06)
 
-The ECO configuration's goals and frozen check on the partition:
+The ECO configuration's checks on the partition:
 
 .. code-block:: text
 
@@ -148,6 +150,24 @@ The ECO configuration's goals and frozen check on the partition:
            fail setup/func/SS: -0.008291 ns (at least 0), u_input/lane_valid[7]$_SDFF_PN0_/QN to
            u_window/g_entry[0].u_tags_gate.u_icg_copy1/ENA; 5 of 6549 endpoints miss, by 0.02241 ns in all
 
+and on the top:
+
+.. code-block:: text
+
+   PASS  frozen       11 of 11 items passed, 179 s
+   PASS  lvs          7 of 7 items passed, 607 s
+   PASS  routing      6 of 6 items passed, 3540 s
+   PASS  drc          3 of 3 items passed, 8276 s
+           note: the deck ran on 288 of the die's 1440 windows; --seed draws others
+           note: 777599 markers lie in 15 rules that stock blocks break too, and are not judged
+   FAIL  slack        32 of 39 items passed, 457 s
+           fail setup/func/SS: -0.059728 ns (at least 0), l1_miss_ready to u_miss_port/pending[2][4]$_SDFFCE_PP0P_/D;
+           107 of 18697 endpoints miss, by 2.509 ns in all
+           fail hold/func/SS: -0.003044 ns (at least 0), lane_req_node[1] to g_lane_port[0].u_port/input_node[1]$_DFFE_PP_/D;
+           3 of 18695 endpoints miss, by 0.005882 ns in all
+   FAIL  clocks       14 of 16 items passed, 1170 s
+           fail slew/func/TT: 75.172 ps (at most 60), u_fill_aligner/input_node[18]$_DFFE_PP_/CLK; 20 of 7845 pins over
+
 The partition's hot spot is cleared: ``clkbuf_sram_0`` reads 0.155% on VDD,
 against 0.310%. Its peak moves to the beat registers and output buffers at
 the south edge under the west data SRAM (0.244%, ``FILLER_30_277`` at (16.1,
@@ -157,7 +177,10 @@ drops from 0.749% to 0.624% (``u_bank0``), and the peak is now the beat bus
 repeaters at (360.6, 11.1) um, 0.746% before and 0.680% after. Through their
 coupling to the signal wires the new straps cost the worst setup path 0.06 ps
 in the partition and 0.22 ps at the top, and they raise the top's clock
-arrivals by 1 to 2 ps.
+arrivals by 1 to 2 ps. The clock check gives the latest flop at 461.0,
+348.5 and 284.3 ps at SS, TT and FF (459.8, 347.7 and 283.7 before) and the
+hierarchy's skew at 94.4, 72.2 and 59.0 ps (94.6, 72.3 and 59.1); in the
+partition every figure stays within 0.1 ps.
 
 The maps ``ir_eco_bank_r9_vdd_before.png``, ``ir_eco_bank_r9_vdd_after.png``,
 ``ir_eco_top_t25_vdd_before.png``, ``ir_eco_top_t25_vdd_after.png`` and
@@ -198,17 +221,20 @@ Not run or not checked
   433.8 ps. Each falls under an item that ``signoff/pending`` lists for
   ``nfb_top``. In the partition the same five setup endpoints miss, each
   about 0.1 ps more, and hold, clocks, slew and capacitance are unchanged.
-- The top's routing check, DRC deck and LVS were not run on ``top_t25``'s ECO
-  database, and its ``ir_eco.gds`` (streamed with ``bank_r8``'s layout, 197
-  cells) was not checked. Each takes about 40 minutes at the top and the
-  machine's memory was taken by another level's route from 18:00.
-- The partition's DRC deck passes on 36 of the die's 132 windows, with 713
-  more markers than before in three classes that stock blocks break too and
-  that the check does not judge (V4.M5.AUX.2 9,230 to 9,580, V2.M3.AUX.2
-  4,615 to 4,790, V5.M6.AUX.2 3,222 to 3,410). The grid's own via stacks give
-  the same markers.
+- The DRC decks pass at both levels on the windows they ran (36 of 132 in
+  the partition, 288 of 1,440 at the top), with more markers than before in
+  classes that stock blocks break too and that the check does not judge.
+  In the partition these are 713 more (V4.M5.AUX.2 9,230 to 9,580,
+  V2.M3.AUX.2 4,615 to 4,790, V5.M6.AUX.2 3,222 to 3,410), at the top
+  234,188 more (V7.M8.AUX.2 295,430 to 507,880, V6.M7.AUX.2 28,802 to
+  50,540). The grid's own vias give the same markers, and the rule classes
+  are the same as before.
 - The partition's new peak, 0.244%, lies 0.006 points under the hot-spot
   threshold.
+- The top's goals were not checked by sign-off, since its ``goals`` check
+  was not run in the run that measured its IR (0.680% against 0.95%).
+- The frozen check's figure ``nets_rerouted`` reads 2 at both levels, the
+  supply nets, whose special wiring the ECO adds to.
 - The fill-phase trial was not repeated after the ECO, so the L1 buffers'
   1.030% of the fill phase is not measured after it.
 - The function and logic checks (bench, gate simulation, equivalence, RTL)
