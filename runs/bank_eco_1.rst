@@ -2,9 +2,9 @@
 .. bank_eco_1.rst  Partition setup closure trials on bank_r9
 .. ----------------------------------------------------------------------------
 
-=========================================
+===========================================
 Partition setup closure trials, ``bank_r9``
-=========================================
+===========================================
 
 1 Case
 ======
@@ -92,31 +92,37 @@ Input              Capture register                    Distance    Setup at GR
 ``miss_accept``    ``u_miss_table/accept_seen``        21.4 um     13.4 ps
 =================  ==================================  ==========  =============
 
-A placement region for these six registers beside their pins (x = 38 to 56 um on the
-south edge) is in trial from synthesis (``bank_r10``), not yet at global route at this
-record's commit.
+Trial ``bank_r10`` rebuilt the partition from synthesis with a placement region for
+these six registers beside their pins (x = 38 to 56 um on the south edge). They then
+stood 5.7 to 15.2 um from their pins, and their paths gained 1 to 7 ps at global route
+(``fill_valid`` 10.2 ps, ``fill_last`` 10.0 ps, ``defer_accept`` 10.9 ps,
+``count_clear`` 10.2 ps). The level as a whole lost, since the placement of every other
+cell moved as well:
 
-5 Clock tree trials
-===================
+=============================  ==========  ===========  ============  ===========================
+Run                            Skew, SS    Repaired,    Repaired,     Worst path at global route
+                               (tree)      tree stage   global route
+=============================  ==========  ===========  ============  ===========================
+``bank_r9``                    75.8 ps     -6.0 ps      -1.3 ps       register to register
+``bank_r10``, control region   59.8 ps     -21.8 ps     -7.5 ps       input ``req_node[125]``
+=============================  ==========  ===========  ============  ===========================
 
-Two tree changes were tried from synthesis and judged at the tree stage and global route.
-Neither is in the flow.
-
-=====================================  ==========  ==========  ===========  ============
-Trial                                  Skew, SS    Gate copy   Repaired,    Repaired,
-                                       (tree)      clock, SS   tree stage   global route
-=====================================  ==========  ==========  ===========  ============
-``bank_r9``                            75.8 ps     136.2 ps    -6.0 ps      -1.3 ps
-Copies of 20 registers within 40 um    89.6 ps     146.1 ps    not run      not run
-``-balance_levels``, control region    59.8 ps     145.7 ps    -21.8 ps     -7.5 ps
-=====================================  ==========  ==========  ===========  ============
-
-Smaller gate copies (72 against 36) brought the copies' clock only 10 ps later, while the
-free registers' latest clock rose from 263.1 to 294.8 ps, so the gating checks lost
-ground and the trial was stopped at the tree stage. Balanced levels cut the skew by 16 ps
-but put hold buffers on input port paths at the tree stage (``req_tag[25]`` into
+The tree stage put hold buffers on lane input paths (``req_tag[25]`` into
 ``u_input/lane_tag[25]``, -21.8 ps), and global route's repair ended at -7.5 ps (TNS
--106.6 ps) on such a path (``req_node[125]``).
+-106.6 ps) on another (``req_node[125]`` into ``u_input/lane_node[125]``). The region is
+not in the flow. The same database came out of a run that also asked the tree builder to
+balance levels: this OpenROAD reports ``-balance_levels is obsolete`` (CTS-0132), and the
+two databases were identical.
+
+5 Smaller gate copies
+=====================
+
+A trial from synthesis split the clock gates into copies of at most 20 registers within
+40 um, one leaf each, so that the copies' clock would come one buffer level later. It
+made 72 copies against 36 and brought their clock only 10 ps later (146.1 against
+136.2 ps at SS), while the free registers' latest clock rose from 263.1 to 294.8 ps and
+the tree's skew from 75.8 to 89.6 ps. The gating checks lost ground, and the trial was
+stopped at the tree stage.
 
 6 Open
 ======
@@ -124,6 +130,7 @@ but put hold buffers on input port paths at the tree stage (``req_tag[25]`` into
 - The partition is not signed off. Its best sign-off figure is -4.7 ps
   (``bank_r9_eco1``); the flow as committed gives ``bank_r9_eco2``'s -5.9 ps on
   ``bank_r9``'s route.
-- The control-register region has not been judged at global route.
+- The control-register region improved its own paths and lost on the lane inputs'
+  hold-buffered paths; a form that holds the lane inputs' timing is not found.
 - Neither trial ECO was reproduced by ``make``: each ran the stage by hand on a copy of
   ``bank_r9``'s route with three threads, where ``bank_r9`` was built with eight.

@@ -79,6 +79,8 @@ top_ck4_cts            94a3792   clock tree    -54.9     -1,407.0     7.7       
 top_ck4_gr             94a3792   global route  -42.3     -380.2       8.8        0         n/a    70,607      top_clock_1.rst
 bank_r9_eco1           none      ECO trial     -3.4      -19.4        3.0        n/a       0      35,018      bank_eco_1.rst
 bank_r9_eco2           e59a1f9   ECO trial     -5.3      -33.6        2.9        n/a       0      35,018      bank_eco_1.rst
-bank_bl_cts            none      clock tree    -21.8     -1,036.9     6.8        n/a       n/a    35,311      bank_eco_1.rst
-bank_bl_groute         none      global route  -7.5      -106.6       7.0        0         n/a    35,470      bank_eco_1.rst
+bank_r10_cts           none      clock tree    -21.8     -1,036.9     6.8        n/a       n/a    35,311      bank_eco_1.rst
+bank_r10_groute        none      global route  -7.5      -106.6       7.0        0         n/a    35,470      bank_eco_1.rst
+bank_r9_ir_eco         00b7a15   IR ECO        -8.3      -22.4        4.4        n/a       0      35,020      ir_eco_1.rst
+top_t25_ir_eco         00b7a15   IR ECO        -59.7     -2,509.0     -6.7       n/a       0      69,793      ir_eco_1.rst
 =====================  ========  ============  ========  ===========  =========  ========  =====  ==========  =======================
