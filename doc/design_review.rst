@@ -93,7 +93,9 @@ No.  State of the covering run
 11   Sign-off IR check of the routed layouts: the bank (``bank_r8``) 0.311% VDD and 0.266% VSS
      against 0.5%, the top (``top_t21``) 0.81% and 0.82% against 1.9%; the project's script at
      the top's virus estimate reads 1.77% and 1.73%. The top's ``top_t25`` reads 0.514% and
-     0.511% (whole sign-off run). All are estimates.
+     0.511% (whole sign-off run). The IR ECO takes ``bank_r9`` to 0.244% and 0.229% and
+     ``top_t25`` at the bumps to 0.680% and 0.637% (``runs/ir_eco_1.rst``). All are
+     estimates.
 12   The sign-off power checks of ``bank_r8`` (17.49 mW), ``top_t21`` (116.2 mW, 71.6 mW of
      it in the macros) and ``top_t25`` (117.3 mW, 71.5 mW in the macros) passed with the
      run-time SRAM views; their figures are estimates.
@@ -263,7 +265,12 @@ No.  State of the covering run
 2    Every bank reads 1.000 beats a cycle in the virus window. ``bank_r9`` reads 18.10 mW
      and 0.310% VDD on it (whole sign-off run). The top's fill phase reads more IR (1.030%)
      than its virus phase, which the fill path's 19.6 mW explains.
-3    Open. Trials of the channel floorplan had not reached a routed top at this commit.
+3    Open. ``top_t26`` (f64654a) has the L1 pins over a 9.9 um middle channel with the
+     L1 ports' buffers at their pins; a trial global route of ``top_t25``'s placement on
+     this floorplan cut the L1 port nets from about 110 um of wire to about 11 um. At the
+     tree stage ``l1_miss_ready`` still reads -40.8 ps, now from skew: its capture
+     register is clocked 122.7 ps before the level's mean arrival, the port budget's
+     reference (``runs/top_route_6.rst``). Not yet routed.
 4    Removed: flat timing reads -59.5 ps at SS and -6.6 ps hold at FF on ``top_t25``, with
      sign-off's -59.5 and -7.2 ps. Flat timing also found 24 endpoints inside the
      partitions below zero at SS (-16.7 ps), which the partition's views hide because they
@@ -274,10 +281,21 @@ No.  State of the covering run
      74.5 ps routed), no pin over 60 ps, 2 leaves over 60 um (74.7 um at most) against 30,
      for 61 more gate copies. The routed check waits for the next top.
 7    Open. The fanout split and slew repair under the limit cleared the partition's slew
-     miss (``bank_r9``); the top's have not been routed.
-8    ``bank_r9``'s ECO kept every wire and changed 7 nets, and its router session still
-     went over the whole level: 21.3 minutes against 39.2 for the full route, and setup
-     went from -3.5 to -8.2 ps. The short session of held wires is in trial.
+     miss (``bank_r9``). In ``top_t26`` (f64654a) global route's repair 20% under the slew
+     limit put 729 buffers on 461 nets; the top is not yet routed. Repeaters at planned
+     sites along the spine were tried and stopped the global route stage (SIGFPE in the
+     legalizer behind the resizer's buffer insertion), so they are not in the flow, and a
+     capacitance margin of 20% was left out after its repair had run 28 minutes in one
+     pass (``runs/top_route_6.rst``).
+8    ``bank_r9``'s ECO changed 7 nets, and its router session still went over the whole
+     level: 21.3 minutes against 39.2 for the full route, and setup went from -3.5 to
+     -8.2 ps. Its wires had been put back before the incremental route's end, which took
+     them again; kept through that end (e59a1f9), the first router pass of an upsizing ECO
+     on the same route left 1,547 violations against 3,705, and sign-off read -5.9 ps. A
+     session that routes the changed nets alone around held wires failed the sign-off
+     ``routing`` and ``drc`` checks on corner spacing to the held wires and is not in the
+     flow (``runs/bank_eco_1.rst``). Hold in the partition needs no routed buffers
+     (+3.0 ps at FF before its ECO).
 9    ``runs/top_clock_1.rst``: one BUFx12 ahead of each tap leaf buffer. The project's clock
      check on ``top_ck4``'s global-route estimate reads 69.4 ps at SS, 53.9 at TT and 44.4 at
      FF (``top_t25`` on the same estimate 89.3, 68.5 and 56.2; routed 94.6, 72.3 and 59.1),

@@ -27,10 +27,13 @@ The partition's ninth pass (`bank_r9`, `runs/bank_route_5.rst`) was built by
 `make` at commit 2a35420, to GDS and its views. Its whole sign-off run
 (recorded in `runs/signoff.csv`, power window on the workload's virus
 phase) passes every check but slack: setup misses by 8.2 ps at SS at 5 of
-6,549 endpoints, into the enable of a clock gate in the window. Slew, which
-`bank_r8` missed at FF, now passes. The project's own checks pass on it
-(clock skew 40.3 ps, utilization 60.7%, SLVT 7.6%, reset simulation, scan
-shift).
+6,549 endpoints, into the enable of a clock gate in the window. The project's
+own checks pass on it (clock skew 40.3 ps, utilization 60.7%, SLVT 7.6%,
+reset simulation, scan shift). ECO trials on its route with upsizing
+(`runs/bank_eco_1.rst`) read -4.7 ps at sign-off, and -5.9 ps with the
+ECO as committed, which now keeps the wires of unchanged nets through the
+incremental route's end; the worst path is then the `fill_valid` port path,
+whose capture register stands 80 um from its pin.
 
 The last routed top is `top_t25` on `bank_r8` (`runs/top_route_5.rst`):
 SIGNOFF OPEN on slack (setup -59.5 ps at SS from the L1 input
@@ -42,10 +45,21 @@ at the bumps and both levels take power over a virus phase
 takes the port budgets as sign-off does and agrees with it on the top's own
 paths (`runs/top_flat_timing_1.rst`), the shift mode holds the resets
 released, and synthesis keeps the reset trees' branch registers apart. The
-top's next pass (L1 ports at the middle channel, clock-gate copies grouped
-by place, repair margins at global route, layer adjustments) has not been
-built yet. `make` now records each session's wall time and peak memory and
-overlaps the top's floorplan and placement with the partition's route
+top's next pass, `top_t26` on `bank_r9`, is being built at commit f64654a
+with the L1 pins and their buffers at a 9.9 um middle channel that keeps
+its rows, clock-gate copies grouped by place, hold repaired 15 ps over its
+target twice at global route, and the layer adjustments
+(`runs/top_route_6.rst`, not routed at this commit).
+
+The IR ECO (`make bank-ir-eco`, `make top-ir-eco`, `runs/ir_eco_1.rst`)
+adds supply straps on free tracks of the routed databases and has its own
+sign-off configurations (`signoff/nfb_bank.ir_eco.toml`,
+`signoff/nfb_top.ir_eco.toml`). On `bank_r9` it cleared the partition's one
+hot spot (0.310% to 0.244% VDD); on `top_t25` it lowered the peak from
+0.749% to 0.680% VDD and added one hold endpoint at 0.0 ps at SS. Both are
+estimates and both configurations are open on the levels' own misses.
+`make` records each session's wall time and peak memory and overlaps the
+top's floorplan and placement with the partition's route
 (`runs/runtime_1.rst`); a whole `make signoff` has not been timed.
 Every open item stands in `signoff/pending` with its figure.
 
@@ -60,18 +74,18 @@ results, with the run and commit of each figure.
 | Line and branch coverage of the RTL | at least 90% | 100%, 100% (one exclusion) | `make coverage`, d3c8c75 |
 | Bank setup WNS at placement, slow | at least -42 ps | 0.0 ps | `bank_r1_place`, 07a3a70 |
 | Top setup WNS at placement, slow | at least -42 ps | -13.8 ps after scan stitching (functional paths met at detailed placement); frozen RTL -18.6 ps at detailed placement, -58.1 ps after stitching from a scan link load | `top_st17`, d3c8c75; `top_dp18`, `top_st18`, 258aa3a |
-| Bank setup / hold after routing | at least 0 | -8.2 ps / +4.3 ps | `bank_r9` sign-off run; built at 2a35420, run at 090319b |
+| Bank setup / hold after routing | at least 0 | -8.2 ps / +4.3 ps; ECO trials on its route -4.7 ps / +3.0 ps (`bank_r9_eco1`) and -5.9 ps (`bank_r9_eco2`) | `bank_r9` sign-off run; built at 2a35420, run at 090319b; trials at e59a1f9, `runs/bank_eco_1.rst` |
 | Bank clock pin slew, TT | at most 60 ps | 32.3 ps | `bank_r9` sign-off run |
 | Top setup / hold after routing | at least 0 | -59.5 ps / -7.2 ps | `top_t25` sign-off run; stages to route cc53bff, ECO and fill 5bb7f15 |
 | Clock insertion / skew across the hierarchy, slow | at most 595 ps / 100 ps | 459.8 ps / 94.6 ps (72.3 ps at TT, 59.1 ps at FF) | `make top-clock-check` on `top_t25` with `bank_r8` |
-| Top IR drop, routed | 1.9% | 0.749% VDD, 0.768% VSS at the bumps over the virus phase (fill phase 1.030% / 0.905%); `ir.tcl` 1.41% / 1.49% at the 165 mW estimate (estimates) | `top_t25` with `bank_r8`, sign-off `ir` at 090319b, `runs/top_ir_2.rst` |
+| Top IR drop, routed | 1.9% | 0.749% VDD, 0.768% VSS at the bumps over the virus phase (fill phase 1.030% / 0.905%); 0.680% / 0.637% after the IR ECO; `ir.tcl` 1.41% / 1.49% at the 165 mW estimate (estimates) | `top_t25` with `bank_r8`, sign-off `ir` at 090319b, `runs/top_ir_2.rst`; `top_t25_ir_eco` at 00b7a15, `runs/ir_eco_1.rst` |
 | Bank clock skew, slow | at most 80 ps | 40.3 ps (220.8 to 261.1 ps) | `make bank-clock-check` on `bank_r9` |
 | Bank cells (own) | about 26,000 | 26,332 at first synthesis | `runs/sizing.rst`, 8d1834f |
 | Top cells (own) | about 18,000 | 41,422 at first synthesis | `runs/sizing.rst`, 76c1e7a |
 | Bank utilization at floorplan | 54% | 54.6% on the frozen outline | `bank_r6`, a5defda |
 | SLVT share, bank | at most 28% | 7.6% (utilization 60.7%) | `make bank-utilization-check` on `bank_r9` |
 | SLVT share, top | at most 28% | 6.4% (utilization 42.5% of the core) | `make top-utilization-check` on `top_t25` |
-| Bank IR drop, routed | 0.5% | 0.310% VDD, 0.268% VSS over the virus phase (estimate) | `bank_r9` sign-off run |
+| Bank IR drop, routed | 0.5% | 0.310% VDD, 0.268% VSS over the virus phase; 0.244% / 0.229% after the IR ECO (estimates) | `bank_r9` sign-off run; `bank_r9_ir_eco` at 00b7a15, `runs/ir_eco_1.rst` |
 | Power over the virus phase | estimate 130 to 170 mW | top 136.9 mW with partitions of 18.06 mW, about 156 mW with the fill path (estimates); `bank_r9` 18.10 mW | `top_t25` with `bank_r8` at 090319b, `runs/top_ir_2.rst`; `bank_r9` sign-off run |
 | Top IR drop on the floorplan grid | 1.9% | 0.60% floorplan, 1.49% VDD and 1.57% VSS on the placed cells (estimate) | `runs/top_ir_1.rst`, placement of `top_dp15` on the grid of this commit |
 | Top mutants caught, all / control | 26 of 30 / 14 of 20 | 26 of 30 / 15 of 20 | `runs/mutants.rst`, b860583 |
@@ -108,17 +122,23 @@ project needs, not part of the repository.
 
 - The bank (`bank_r9`) misses setup by 8.2 ps at SS into the enable of a
   clock gate in the window (`u_window/g_entry[0].u_tags_gate.u_icg_copy1`),
-  whose clock arrives 115 ps before its launching register's; an OAI22x1
-  drives the enable through 14.6 fF. The ECO's threshold swaps reached
-  -3.5 ps on the old wires and its router session lost 4.7 ps
-  (`runs/bank_route_5.rst`).
+  whose clock arrives 115 ps before its launching register's. ECO trials
+  with upsizing reach -4.7 and -5.9 ps on its route, where the worst path
+  becomes the `fill_valid` port path into a register 80 um from its pin. A
+  placement region for the control inputs' registers gained 1 to 7 ps on
+  their paths and lost 6 ps on the lane inputs at global route
+  (`runs/bank_eco_1.rst`).
 - A router session on a routed level goes over the whole level however few
-  nets change: `bank_r9`'s ECO kept every wire, changed 7 nets and still
-  took 21.3 minutes against 39.2 for the full route. The top's ECO
-  therefore changes no wire (`flow/nfb_top.eco.tcl`) and leaves its hold
-  misses (-7.2 ps at FF on `top_t25`) to the next route, and the
-  partition's ECO does not size cells. A session that holds every other
-  wire is in trial.
+  nets change. With the wires of unchanged nets now kept through the
+  incremental route's end, its first pass on `bank_r9`'s ECO left 1,547
+  violations against 3,705, and the stage took 58 minutes with three
+  threads. The top's ECO therefore changes no wire (`flow/nfb_top.eco.tcl`)
+  and leaves its hold misses (-7.2 ps at FF on `top_t25`) to the next route.
+  A session that routes the changed nets alone around held wires failed the
+  sign-off routing and DRC checks on corner spacing, and is not in the flow.
+- The IR ECO at the top moves hold by up to 0.5 ps through the new straps'
+  coupling (one more endpoint at 0.0 ps at SS on `top_t25`), and M8 has no
+  free track for straps (`runs/ir_eco_1.rst`).
 - The partition's timing views carry no OCV derate on its own paths
   (`write_timing_model` ignores the derate), so the top's sign-off reads
   paths through partition pins optimistically: flat timing of `top_t25`
@@ -132,7 +152,10 @@ project needs, not part of the repository.
   spine), clock pin slew 74.5 ps at TT behind one clock-gate copy whose
   registers spread over 53 x 120 um, and hold by 7.2 ps at FF. The fixes
   (L1 cells at their pins in the middle channel, gate copies grouped by
-  place, repair margins at global route) are for the next top pass.
+  place, repair margins at global route) are in `top_t26`, which is not yet
+  routed. At its tree stage the L1 input's buffer stood at the pin, and the
+  path's capture register was clocked 72 ps before the port budget's
+  reference (`runs/top_route_6.rst`).
 - The top's detailed route took 2 h 54 min in `top_t25`; with the partition
   and both sign-off runs, a rebuild from a clean checkout is estimated at
   7 h 25 min against the 6 hours it must take (`runs/runtime_1.rst`).
