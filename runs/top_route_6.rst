@@ -89,8 +89,17 @@ their budget to skew.
 
 The route had no overflow (M2 29.3%, M3 23.7%, M4 27.5% of their derated tracks). Slew
 repair put 729 buffers on 461 nets, and setup repair reached -17.1 ps on its own
-estimate, on an L1 fill input. The stage's hold repair was still running at this
-record's commit, and the pass has not reached detailed routing.
+estimate, on an L1 fill input. The first hold repair found 1,585 endpoints under its
+15 ps target and added 4 buffers before it stopped:
+
+.. code-block:: text
+
+   [INFO RSZ-0046] Found 1585 endpoints with hold violations.
+   [WARNING RSZ-0064] Unable to repair all hold checks within margin.
+   [INFO RSZ-0032] Inserted 4 hold buffers.
+
+The stage's second hold pass was still running at this record's commit, and the pass
+has not reached detailed routing.
 
 5 Stage times
 =============
