@@ -98,7 +98,7 @@ estimate, on an L1 fill input. The first hold repair found 1,585 endpoints under
    [WARNING RSZ-0064] Unable to repair all hold checks within margin.
    [INFO RSZ-0032] Inserted 4 hold buffers.
 
-The stage's second hold pass was still running at this record's commit, and the pass
+The stage was still running at this record's commit, and the pass
 has not reached detailed routing.
 
 5 Stage times
