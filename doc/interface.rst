@@ -38,6 +38,8 @@ Port                    Dir  Width  Budget  Meaning
 ``lane_req_tag``        in   48     300 ps  Request tag, 6 bits a lane, returned with the node
 ======================  ===  =====  ======  ==================================================
 
+A lane may lower ``lane_req_valid`` or change its node and tag in any cycle before the transfer.
+
 2.2 Lane beat
 -------------
 
@@ -117,7 +119,7 @@ the request's tag. The data of the two beats are the two beats that the L1 retur
 in the same order. The beats of two nodes never interleave on one lane, and a lane receives at most
 one node every two cycles. The order in which different requests of one lane are answered is free.
 
-On an uncontended hit beat 0 is taken by the lane at the ninth or tenth edge after the edge that
+On an uncontended hit beat 0 is taken by the lane at the tenth or eleventh edge after the edge that
 transferred the request, within the limit of 11 edges. A lane whose queue is full sees
 ``lane_req_ready`` low until an entry leaves.
 
@@ -197,7 +199,10 @@ A bank is invalidated under traffic     Its credits are withheld at once. Its hi
                                         bank is dropped (Specification, section 2.6). Requests
                                         for the bank wait in their lane queues or in the queue
                                         and are served afterwards from fresh fills. The other
-                                        banks keep delivering.
+                                        banks keep delivering. Requests transferred two
+                                        ``ring_clk`` cycles and eight ``clk`` cycles or more
+                                        after the ``ring_update`` are served from fills made
+                                        after the invalidate.
 Two lanes use the same tag value        No conflict, because tags are kept a lane.
 Several banks have a miss in one cycle  The misses leave one a cycle, chosen round robin over
                                         the banks, in a free order.
@@ -227,7 +232,8 @@ Port                  Core reset alone                             Ring reset al
                       fifth or sixth edge after ``rst_n`` rises.
 ``ring_out``          Unchanged                                    Low from the third
                                                                    ``ring_clk`` edge, and until a
-                                                                   shift after the release
+                                                                   shift or a capture after the
+                                                                   release
 ring commands         Taken. An update is applied after the core   Ignored until the fifth or
                       leaves reset. A capture waits for it.        sixth ``ring_clk`` edge after
                                                                    ``ring_rst_n`` rises
@@ -237,7 +243,8 @@ After a core reset every valid bit is clear, so the first fill taken after the r
 first cycle that ``l1_fill_ready`` is high, is dropped and counted, and the first request taken,
 in the first cycle that ``lane_req_ready`` is high, is served as a miss. Under a ring reset alone
 fills and requests continue unaffected. The applied configuration is kept until the defaults arrive
-after the release.
+after the release. Until the staged configuration is applied after a core reset, the defaults of
+section 6.3 apply.
 
 6 Configuration ring
 ====================
@@ -438,7 +445,8 @@ follow. The host's rules for the ring are given in section 6.1.
    the minimum core reset, and after the release it returns no beat of a cancelled read.
 2. The L1 returns one fill for each miss, with its two beats in consecutive cycles.
 3. A lane does not reuse a tag while a request with that tag is outstanding, that is from the
-   request's transfer until beat 1 with that tag has been delivered.
+   request's transfer until beat 1 with that tag has been delivered. The tag may be offered again
+   at the edge that delivers its beat 1.
 4. The lanes are reset with the block and forget their outstanding requests.
 5. A lane takes a beat in every cycle.
 6. ``clk`` and ``ring_clk`` run throughout every reset.

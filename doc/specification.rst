@@ -490,7 +490,8 @@ are not cleared.
 
 When both resets are asserted, the block behaves as under a core reset. The defaults are applied
 by the first handshake after the later release, and ``lane_req_ready`` rises within eight
-``ring_clk`` cycles of that release.
+``ring_clk`` cycles of that release. The core may first apply the staged configuration, which the
+defaults then replace.
 
 6.4 Minimum lengths
 -------------------
