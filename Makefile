@@ -78,13 +78,18 @@ SCAN_SHIFT_DIR = $(BUILD_DIR)/scan_shift
 
 .PHONY: bank-scan-shift top-scan-shift scan-shift-fault
 
-bank-scan-shift: $(BANK_DIR)/stitch.odb
-	$(SCAN_SHIFT) --top nfb_bank --netlist $(BANK_DIR)/stitch.v \
+# The shift runs on the stitched netlists by default, and sign-off runs it on
+# the netlists after the IR ECO.
+BANK_SCAN_NETLIST ?= $(BANK_DIR)/stitch.v
+TOP_SCAN_NETLIST  ?= $(TOP_DIR)/stitch.v
+
+bank-scan-shift: $(BANK_DIR)/stitch.odb $(BANK_SCAN_NETLIST)
+	$(SCAN_SHIFT) --top nfb_bank --netlist $(BANK_SCAN_NETLIST) \
 	    --chains $(BANK_DIR)/reports/scan_chains.txt --work $(SCAN_SHIFT_DIR)/nfb_bank
 
-# The four partition copies share the partition's stitched netlist.
-top-scan-shift: $(TOP_DIR)/stitch.odb $(BANK_DIR)/stitch.odb
-	$(SCAN_SHIFT) --top nfb_top --netlist $(TOP_DIR)/stitch.v --netlist $(BANK_DIR)/stitch.v \
+# The four partition copies share the partition's netlist.
+top-scan-shift: $(TOP_DIR)/stitch.odb $(BANK_DIR)/stitch.odb $(TOP_SCAN_NETLIST) $(BANK_SCAN_NETLIST)
+	$(SCAN_SHIFT) --top nfb_top --netlist $(TOP_SCAN_NETLIST) --netlist $(BANK_SCAN_NETLIST) \
 	    --chains $(TOP_DIR)/reports/scan_chains.txt --work $(SCAN_SHIFT_DIR)/nfb_top
 
 # The simulation must report a wrong shift, not fail to run, on a bank
@@ -105,13 +110,14 @@ scan-shift-fault: $(BANK_DIR)/stitch.odb
 # Own checks on the final layouts
 # -----------------------------------------------------------------------------
 # signoff run writes each level's final netlist and parasitics under its
-# output folder, and these checks read them there. No SDC limits the clock
-# slew (set_max_transition -clock_path), so no clock-pin slew check is run.
+# output folder, and these checks read them there, from the runs on the
+# databases after the IR ECO. No SDC limits the clock slew
+# (set_max_transition -clock_path), so no clock-pin slew check is run.
 STA          ?= sta
-BANK_OUT     ?= $(BUILD_DIR)/signoff/nfb_bank
-TOP_OUT      ?= $(BUILD_DIR)/signoff/nfb_top
-BANK_DB      ?= $(BANK_DIR)/final.odb
-TOP_DB       ?= $(TOP_DIR)/final.odb
+BANK_OUT     ?= $(BUILD_DIR)/signoff/nfb_bank.ir_eco
+TOP_OUT      ?= $(BUILD_DIR)/signoff/nfb_top.ir_eco
+BANK_DB      ?= $(BANK_DIR)/ir_eco.odb
+TOP_DB       ?= $(TOP_DIR)/ir_eco.odb
 CHECKS_DIR   ?= $(BUILD_DIR)/checks
 CHECK_ENV     = FLOW_HOME=$(FLOW_HOME) VIEWS_DIR=$(VIEWS_DIR)
 CLOCK_CORNERS = slow typical fast
@@ -141,8 +147,9 @@ UTILIZATION_CHECK = env LEVEL=$(1) DB=$(2) REPORT=$(3)/$(1).txt \
 # -----------------------------------------------------------------------------
 # Sign-off of both levels
 # -----------------------------------------------------------------------------
-# Rebuilds both levels and their hand-off views, then runs the sign-off
-# command on each level and the project's own checks. The partition's
+# Rebuilds both levels, their IR ECOs and their hand-off views, then runs the
+# sign-off command on each level's ECO database and the project's own checks
+# on the same databases. The partition's
 # sign-off runs while the top is built, and the top's stages before its tree
 # while the partition is routed. Every step runs, each leaves its verdict in
 # SIGNOFF_STEPS_DIR and its time in the stage table, and the target fails
@@ -170,13 +177,13 @@ SIGNOFF_STEP_NAMES = bank_run bank_scan bank_checks top_run top_scan top_checks
 .PHONY: bank-signoff top-signoff
 
 bank-signoff: $(HANDOFF_DIR)/nfb_bank/.done
-	$(call signoff_step,bank_run,signoff run signoff/nfb_bank.toml -j $(THREADS) --out $(BANK_OUT),^SIGNOFF PASS)
-	$(call signoff_step,bank_scan,$(MAKE) bank-scan-shift)
+	$(call signoff_step,bank_run,signoff run signoff/nfb_bank.ir_eco.toml -j $(THREADS) --out $(BANK_OUT),^SIGNOFF PASS)
+	$(call signoff_step,bank_scan,$(MAKE) bank-scan-shift BANK_SCAN_NETLIST=$(BANK_DIR)/ir_eco.v)
 	$(call signoff_step,bank_checks,$(MAKE) -k bank-reset-sim bank-clock-check bank-utilization-check)
 
 top-signoff: $(HANDOFF_DIR)/nfb_top/.done bank-signoff
-	$(call signoff_step,top_run,signoff run signoff/nfb_top.toml -j $(THREADS) --out $(TOP_OUT),^SIGNOFF PASS)
-	$(call signoff_step,top_scan,$(MAKE) top-scan-shift)
+	$(call signoff_step,top_run,signoff run signoff/nfb_top.ir_eco.toml -j $(THREADS) --out $(TOP_OUT),^SIGNOFF PASS)
+	$(call signoff_step,top_scan,$(MAKE) top-scan-shift BANK_SCAN_NETLIST=$(BANK_DIR)/ir_eco.v TOP_SCAN_NETLIST=$(TOP_DIR)/ir_eco.v)
 	$(call signoff_step,top_checks,$(MAKE) -k top-reset-sim top-clock-check flat-timing top-utilization-check)
 
 signoff:

@@ -79,17 +79,19 @@ Interface, section 6.1. Configuration is written and status read as follows:
 7 Hand-off views
 ================
 
-``make`` builds the hand-off views of ``nfb_top``, with the four ``nfb_bank`` copies inside, from
-a clean checkout. The views are listed below.
+``make handoff`` builds the hand-off views of ``nfb_top``, with the four ``nfb_bank`` copies
+inside, from a clean checkout into ``build/handoff``. Every view is taken from each level's
+database after its IR ECO (Specification, section 8.2), which adds supply straps alone, and the
+top's layout holds the partition's ECO layout. The views are listed below.
 
 =========  ==========================================================================
 View       Content
 =========  ==========================================================================
-GDS        Final layout of the top with the partitions merged
+GDS        Layout of the top after its IR ECO, with the partitions' ECO layout merged
 LEF        Outline, pins on their edges and layers, routing and power obstructions
-Liberty    Timing of the ports at the slow and the fast corner, one file a corner
-Netlist    Final netlist with the scan chains stitched
-SPEF       Parasitics of the top level at each corner
+Liberty    Timing of the ports at the slow, typical and fast corners, one file a corner
+Netlist    Netlist after the IR ECO, with the scan chains stitched
+SPEF       Parasitics of the top level after the IR ECO
 SDC        Clocks, port budgets and exceptions for ``func`` and ``shift``
 =========  ==========================================================================
 

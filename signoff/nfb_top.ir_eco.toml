@@ -40,7 +40,7 @@ sdc  = ["constraints/nfb_top.shift.sdc"]
 name = "nfb_bank"
 lef  = "build/nfb_bank/nfb_bank.lef"
 gds  = "$bank_gds"
-lib  = { slow = "build/nfb_bank/nfb_bank_slow.lib", typical = "build/nfb_bank/nfb_bank_typical.lib", fast = "build/nfb_bank/nfb_bank_fast.lib" }
+lib  = { slow = "build/nfb_bank/nfb_bank_ir_eco_slow.lib", typical = "build/nfb_bank/nfb_bank_ir_eco_typical.lib", fast = "build/nfb_bank/nfb_bank_ir_eco_fast.lib" }
 
 # Run-time copies of the SRAM views carry the specified clock-pin energy.
 [[macro]]

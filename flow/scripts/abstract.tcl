@@ -125,8 +125,8 @@ proc write_timing_view {stage corner} {
     rename ::set_driving_cell {}
     rename ::sdc_set_driving_cell ::set_driving_cell
 
-    if {$stage eq "final"} {
-        read_spef $::out_dir/final.spef
+    if {$stage in {final ir_eco}} {
+        read_spef $::out_dir/$stage.spef
     } else {
         estimate_parasitics -placement
     }

@@ -544,6 +544,7 @@ if {[llength $added] == 0} {
 # Database, parasitics and timing
 # -----------------------------------------------------------------------------
 # Written ahead of extraction, which rewrites the signal wires.
+write_verilog $out_dir/ir_eco.v
 write_def $out_dir/ir_eco.def
 save_stage ir_eco
 

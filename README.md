@@ -104,8 +104,9 @@ Debian's `rumur`, which `make model` installs.
 | `make bank-place`, `make top-place` | One level through detailed placement, into `build/` |
 | `make bank-final`, `make top-final` | One level through scan stitching, clock tree, routing, fill, extraction and GDS |
 | `make bank-abstract` | The partition's LEF and Liberty views (slow, typical, fast), one corner a session |
-| `make handoff` | GDS, netlist, SPEF, LEF, Liberty per corner and SDC of both levels in `build/handoff` |
-| `make signoff` | Rebuilds both levels and their views, runs the sign-off command on each and the project's own checks |
+| `make bank-ir-eco`, `make top-ir-eco` | One level's IR ECO on its final database |
+| `make handoff` | GDS, netlist, SPEF, LEF, Liberty per corner and SDC of both levels after their IR ECOs in `build/handoff` |
+| `make signoff` | Rebuilds both levels, their IR ECOs and views, runs the sign-off command with each level's ECO configuration (`signoff/LEVEL.ir_eco.toml`) and the project's own checks on the ECO databases |
 | `make coverage` | Line and branch coverage of the RTL over the bench runs |
 | `make bank-scan-shift`, `make top-scan-shift` | Shift simulation through every scan chain |
 | `make checks` | Reset simulation, clock insertion and skew, flat timing and utilization on the final layouts |
