@@ -21,6 +21,7 @@ module nfb_l1_model
   input  int           latency_min,
   input  int           latency_max,
   input  int           ready_percent,
+  input  int           ready_period,
   input  logic         offer_in_reset,
   input  int           stray_count,
   input  logic [25:0]  stray_node,
@@ -37,8 +38,10 @@ module nfb_l1_model
   // Beat on the port
   bit          beat_valid   = 0;
   bit          beat_second  = 0;
+  bit          beat_stray   = 0;
   logic [25:0] beat_node    = '0;
   logic [2:0]  beat_epoch   = '0;
+  int          errors       = 0;
 
   // Reads cancelled by a core reset, offered again while it lasts
   logic [25:0] cancelled_node [$];
@@ -62,6 +65,16 @@ module nfb_l1_model
     end
     value = next_random(random_state);
     return latency_min + int'(value % (latency_max - latency_min + 1));
+  endfunction
+
+  // A miss is outstanding until beat 1 of its fill is transferred
+  function automatic bit outstanding(input logic [25:0] node);
+    foreach (pending_node[i]) begin
+      if (pending_node[i] == node) begin
+        return 1;
+      end
+    end
+    return beat_valid && !beat_stray && beat_node == node;
   endfunction
 
   // ---------------------------------------------------------------------------
@@ -93,6 +106,11 @@ module nfb_l1_model
       in_reset = 0;
 
       if (l1_miss_valid && l1_miss_ready) begin
+        if (outstanding(l1_miss_node)) begin
+          errors++;
+          $display("ERROR cycle %0d: L1 took a second miss for node %h before beat 1 of the first one's fill", cycle,
+                   l1_miss_node);
+        end
         pending_node.push_back(l1_miss_node);
         pending_due.push_back(cycle + 1 + draw_latency());
       end
@@ -117,7 +135,11 @@ module nfb_l1_model
     int          earliest;
 
     value = next_random(random_state);
-    l1_miss_ready = ready_percent >= 100 || (ready_percent > 0 && int'(value % 100) < ready_percent);
+    if (ready_period > 0) begin
+      l1_miss_ready = cycle % ready_period == 0;
+    end else begin
+      l1_miss_ready = ready_percent >= 100 || (ready_percent > 0 && int'(value % 100) < ready_percent);
+    end
 
     if (!rst_n) begin
       // An L1 that keeps offering its held beats shows that l1_fill_ready holds them off
@@ -140,6 +162,7 @@ module nfb_l1_model
           stray_served = stray_count;
           beat_valid   = 1;
           beat_second  = 0;
+          beat_stray   = 1;
           beat_node    = stray_node;
           beat_epoch   = stray_epoch;
         end else begin
@@ -152,6 +175,7 @@ module nfb_l1_model
           if (earliest >= 0) begin
             beat_valid  = 1;
             beat_second = 0;
+            beat_stray  = 0;
             beat_node   = pending_node[earliest];
             beat_epoch  = epoch;
             pending_node.delete(earliest);

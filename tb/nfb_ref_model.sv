@@ -50,6 +50,7 @@ module nfb_ref_model
   int          second_tag  [LANES];
   int          node_open   [int];
   int          open_fresh  = 0;
+  int          lane_open   [LANES];
 
   // Misses outstanding at the L1, and the fill in progress
   bit          l1_open     [int];
@@ -82,6 +83,14 @@ module nfb_ref_model
   int          max_latency     = 0;
   longint      last_progress   = 0;
   int          errors          = 0;
+  string       first_error     = "";
+
+  // Longest wait for beat 0 since the bench last cleared it, open requests included
+  int          wait_longest    = 0;
+  int          wait_lane       = 0;
+  logic [25:0] wait_node       = '0;
+  longint      wait_accept     = 0;
+  bit          wait_open       = 0;
 
   // Core reset
   bit          reset_seen      = 0;
@@ -105,6 +114,7 @@ module nfb_ref_model
       second_tag[l] = 0;
       lane_delivered[l] = 0;
       lane_last_beat[l] = 0;
+      lane_open[l] = 0;
     end
     for (int b = 0; b < BANKS; b++) begin
       bank_open[b] = 0;
@@ -127,6 +137,9 @@ module nfb_ref_model
 
   task automatic fail(input string text);
     errors++;
+    if (errors == 1) begin
+      first_error = $sformatf("cycle %0d: %s", cycle, text);
+    end
     if (errors <= ERRORS_SHOWN) begin
       $display("ERROR cycle %0d: %s", cycle, text);
     end
@@ -148,6 +161,7 @@ module nfb_ref_model
     end
     for (int l = 0; l < LANES; l++) begin
       second_due[l] = 0;
+      lane_open[l] = 0;
     end
     node_open.delete();
     open_fresh = 0;
@@ -181,7 +195,29 @@ module nfb_ref_model
         if (is_fresh(node)) begin
           open_fresh++;
         end
+        lane_open[l]++;
         accepted++;
+      end
+    end
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Longest wait
+  // ---------------------------------------------------------------------------
+  task automatic wait_clear();
+    wait_longest = 0;
+    wait_open    = 0;
+  endtask
+
+  // Requests still open count with their age so far
+  task automatic wait_take_open();
+    foreach (busy[l, t]) begin
+      if (busy[l][t] && int'(cycle - open_accept[l][t]) > wait_longest) begin
+        wait_longest = int'(cycle - open_accept[l][t]);
+        wait_lane    = l;
+        wait_node    = open_node[l][t];
+        wait_accept  = open_accept[l][t];
+        wait_open    = 1;
       end
     end
   endtask
@@ -200,6 +236,7 @@ module nfb_ref_model
     if (is_fresh(node)) begin
       open_fresh--;
     end
+    lane_open[lane]--;
     delivered++;
     lane_delivered[lane]++;
     last_progress = cycle;
@@ -257,6 +294,13 @@ module nfb_ref_model
           latency = int'(cycle - open_accept[l][tag]);
           if (latency > max_latency) begin
             max_latency = latency;
+          end
+          if (latency > wait_longest) begin
+            wait_longest = latency;
+            wait_lane    = l;
+            wait_node    = open_node[l][tag];
+            wait_accept  = open_accept[l][tag];
+            wait_open    = 0;
           end
           beat0_of[record_key(open_accept[l][tag], l, tag)] = cycle;
           bank_read_beats[bank_of(open_node[l][tag])]++;

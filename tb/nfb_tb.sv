@@ -19,8 +19,12 @@ module nfb_tb;
   localparam int  VIRUS_SETTLE         = 400;
   localparam int  VIRUS_WINDOW         = 1000;
   localparam real VIRUS_ACTIVITY_MIN   = 0.99;   // data SRAM beats a cycle in every bank
-  localparam int  BROADCAST_SETTLE     = 200;
-  localparam int  BROADCAST_WINDOW     = 1000;
+  localparam int  BROADCAST_SETTLE     = 150;
+  localparam int  BROADCAST_WINDOW     = 400;
+  localparam real BROADCAST_RATE_MIN   = 7.95;   // lane beats a cycle for the block
+  // A lane granted in every slot takes one beat a cycle. Its bar leaves 6 of
+  // the 200 nodes of the window for the window's two edges and rare denials.
+  localparam real BROADCAST_LANE_MIN   = 0.97;
   localparam int  LATENCY_REQUESTS     = 64;
   localparam int  STORM_STALL          = 500;
   localparam int  ADMITTED_MAX         = POOL_GROUPS + LANES * LANE_QUEUE;
@@ -61,6 +65,8 @@ module nfb_tb;
   localparam int  TRAFFIC_RANDOM    = 5;
   localparam int  TRAFFIC_STREAM    = 6;
   localparam int  TRAFFIC_MISS_BANK = 7;
+  localparam int  TRAFFIC_ROTATION  = 8;
+  localparam int  TRAFFIC_SET       = 9;
 
   // ===========================================================================
   // Clocks
@@ -176,6 +182,7 @@ module nfb_tb;
   int          l1_latency_min   = 32;
   int          l1_latency_max   = 32;
   int          l1_ready_percent = 100;
+  int          l1_ready_period  = 0;
   logic        l1_offer_in_reset = 1'b0;
   int          stray_count      = 0;
   logic [25:0] stray_node       = '0;
@@ -198,6 +205,7 @@ module nfb_tb;
     .latency_min    (l1_latency_min),
     .latency_max    (l1_latency_max),
     .ready_percent  (l1_ready_percent),
+    .ready_period   (l1_ready_period),
     .offer_in_reset (l1_offer_in_reset),
     .stray_count    (stray_count),
     .stray_node     (stray_node),
@@ -253,6 +261,9 @@ module nfb_tb;
   int          traffic_gap   [LANES];
   int          traffic_bank  [LANES];
   int          traffic_count [LANES];
+  int          traffic_every [LANES];
+  int          traffic_limit [LANES];
+  logic [25:0] rotation      [LANES][$];
   int          accept_bound  = 0;
 
   // Directed requests, by mark
@@ -297,6 +308,8 @@ module nfb_tb;
       traffic_gap[l]   = 0;
       traffic_bank[l]  = l % BANKS;
       traffic_count[l] = 0;
+      traffic_every[l] = 1;
+      traffic_limit[l] = TAGS;
       gap_reported[l]  = 0;
     end
     for (int b = 0; b < BANKS; b++) begin
@@ -391,6 +404,16 @@ module nfb_tb;
       TRAFFIC_MISS_BANK: begin
         node = fresh_node(bank, 8 + random_below(SETS - 8));
       end
+      TRAFFIC_ROTATION: begin
+        node = rotation[lane][count % rotation[lane].size()];
+      end
+      TRAFFIC_SET: begin
+        if (random_below(2) == 0) begin
+          node = fresh_node(bank, rotation[lane][0][7:2]);
+        end else begin
+          node = rotation[lane][random_below(rotation[lane].size())];
+        end
+      end
       default: begin
         node = hot[lane % BANKS];
       end
@@ -425,7 +448,8 @@ module nfb_tb;
         if (!present_valid[l]) begin
           bit have;
           have = queue_node[l].size() > 0
-                 || (traffic[l] != TRAFFIC_NONE && (traffic_gap[l] == 0 || random_below(100) >= traffic_gap[l]));
+                 || (traffic[l] != TRAFFIC_NONE && (traffic_gap[l] == 0 || random_below(100) >= traffic_gap[l])
+                     && (cycle + l) % traffic_every[l] == 0 && u_model.lane_open[l] < traffic_limit[l]);
           if (have) begin
             int tag;
             tag = free_tag(l);
@@ -526,6 +550,8 @@ module nfb_tb;
     for (int l = 0; l < LANES; l++) begin
       traffic[l] = TRAFFIC_NONE;
       traffic_gap[l] = 0;
+      traffic_every[l] = 1;
+      traffic_limit[l] = TAGS;
     end
   endtask
 
@@ -910,38 +936,157 @@ module nfb_tb;
   endtask
 
   // ===========================================================================
-  // Run 2: broadcast of four hot nodes, one a bank
+  // Run 2: broadcast of one hot node a bank, in every placement of the lanes
   // ===========================================================================
-  task automatic test_broadcast();
-    logic [25:0] nodes [$];
-    longint      beats;
-    longint      delivered [LANES];
-    real         rate;
+  // Lane l requests the hot node of bank lane_bank[l], one request every
+  // `every` cycles, with all its tags free
+  task automatic broadcast_case(input int lane_bank [LANES], input int every, input string what, output real rate);
+    longint beats;
+    longint delivered [LANES];
+    real    lane_rate [LANES];
+    real    lowest;
+    int     lowest_lane;
+    string  rates;
 
-    watchdog = 10000;
-    set_l1(32, 32, 100);
-    for (int b = 0; b < BANKS; b++) begin
-      nodes.push_back(hot[b]);
+    for (int l = 0; l < LANES; l++) begin
+      rotation[l].delete();
+      rotation[l].push_back(hot[lane_bank[l]]);
     end
-    warm(nodes, "broadcast warm");
-
-    traffic_on(8'hff, TRAFFIC_BROADCAST);
+    traffic_on(8'hff, TRAFFIC_ROTATION);
+    for (int l = 0; l < LANES; l++) begin
+      traffic_every[l] = every;
+    end
     step(BROADCAST_SETTLE);
     beats = u_model.lane_beats;
     for (int l = 0; l < LANES; l++) begin
       delivered[l] = u_model.lane_delivered[l];
     end
     step(BROADCAST_WINDOW);
+
     rate = real'(u_model.lane_beats - beats) / BROADCAST_WINDOW;
-    $display("FIGURE lane_beats_per_cycle %0.4f", rate);
+    lowest = 2.0;
+    lowest_lane = 0;
+    rates = "";
     for (int l = 0; l < LANES; l++) begin
-      $display("broadcast: lane %0d received %0d nodes in %0d cycles", l, u_model.lane_delivered[l] - delivered[l],
-               BROADCAST_WINDOW);
+      lane_rate[l] = 2.0 * real'(u_model.lane_delivered[l] - delivered[l]) / BROADCAST_WINDOW;
+      rates = {rates, $sformatf(" %0.2f", lane_rate[l])};
+      if (lane_rate[l] < lowest) begin
+        lowest = lane_rate[l];
+        lowest_lane = l;
+      end
     end
-    if (rate < 7.95) begin
-      error($sformatf("broadcast: %0.3f lane beats a cycle, eight lanes on four nodes need 7.95", rate));
+    $display("broadcast: %s: %0.3f lane beats a cycle, lanes%s", what, rate, rates);
+    if (rate < BROADCAST_RATE_MIN) begin
+      error($sformatf("broadcast: %s: %0.3f lane beats a cycle, the bar is %0.2f", what, rate, BROADCAST_RATE_MIN));
     end
-    drain(5000, "broadcast");
+    if (lowest < BROADCAST_LANE_MIN) begin
+      error($sformatf("broadcast: %s: lane %0d takes %0.3f beats a cycle, the bar is %0.2f a lane", what, lowest_lane,
+                      lowest, BROADCAST_LANE_MIN));
+    end
+    drain(5000, {"broadcast ", what});
+  endtask
+
+  function automatic string placement_name(input int lane_bank [LANES], input int parts [$]);
+    string text;
+    text = "";
+    foreach (parts[k]) begin
+      text = {text, k == 0 ? "" : "+", $sformatf("%0d", parts[k])};
+    end
+    text = {text, " lanes, on banks"};
+    for (int l = 0; l < LANES; l++) begin
+      text = {text, $sformatf(" %0d", lane_bank[l])};
+    end
+    return text;
+  endfunction
+
+  task automatic test_broadcast();
+    logic [25:0] nodes [$];
+    int          lane_bank [LANES];
+    int          placements [$][LANES];
+    string       names [$];
+    int          parts [$];
+    int          order [LANES];
+    int          lane;
+    real         rate;
+    real         worst;
+    string       worst_case;
+
+    watchdog = 60000;
+    set_l1(32, 32, 100);
+    for (int b = 0; b < BANKS; b++) begin
+      nodes.push_back(hot[b]);
+    end
+    warm(nodes, "broadcast warm");
+
+    // Two lanes a bank, lane l on bank l mod 4
+    for (int l = 0; l < LANES; l++) begin
+      lane_bank[l] = l % BANKS;
+    end
+    placements.push_back(lane_bank);
+    names.push_back(placement_name(lane_bank, '{2, 2, 2, 2}));
+
+    // Five lanes on bank 0 and one on each other bank
+    lane_bank = '{0, 1, 0, 0, 2, 0, 0, 3};
+    placements.push_back(lane_bank);
+    names.push_back(placement_name(lane_bank, '{5, 1, 1, 1}));
+
+    // Every partition of eight lanes into at most four banks, lanes and
+    // banks shuffled
+    for (int a = 8; a >= 1; a--) begin
+      for (int b = a; b >= 0; b--) begin
+        for (int c = b; c >= 0; c--) begin
+          int d;
+          d = 8 - a - b - c;
+          if (d < 0 || d > c) begin
+            continue;
+          end
+          parts = '{a, b, c, d};
+          while (parts[$] == 0) begin
+            void'(parts.pop_back());
+          end
+          for (int l = 0; l < LANES; l++) begin
+            order[l] = l;
+          end
+          for (int l = LANES - 1; l > 0; l--) begin
+            int swap;
+            int held;
+            swap = random_below(l + 1);
+            held = order[l];
+            order[l] = order[swap];
+            order[swap] = held;
+          end
+          lane = 0;
+          foreach (parts[k]) begin
+            for (int i = 0; i < parts[k]; i++) begin
+              lane_bank[order[lane]] = (k + placements.size()) % BANKS;
+              lane++;
+            end
+          end
+          placements.push_back(lane_bank);
+          names.push_back(placement_name(lane_bank, parts));
+        end
+      end
+    end
+
+    // A request every cycle, then every other cycle, the lane's own rate
+    worst = 9.0;
+    worst_case = "";
+    foreach (placements[p]) begin
+      for (int every = 1; every <= 2; every++) begin
+        string mode;
+        string what;
+        mode = every == 1 ? "a request every cycle" : "a request every other cycle";
+        what = {names[p], ", ", mode};
+        broadcast_case(placements[p], every, what, rate);
+        if (rate < worst) begin
+          worst = rate;
+          worst_case = what;
+        end
+      end
+    end
+    $display("broadcast: %0d placements in two offer modes, the worst %0.3f lane beats a cycle with %s",
+             placements.size(), worst, worst_case);
+    $display("FIGURE lane_beats_per_cycle %0.4f", worst);
   endtask
 
   // ===========================================================================
@@ -2144,10 +2289,13 @@ module nfb_tb;
     drain(20000, "end of run");
     $display("%s: %0d requests accepted, %0d delivered, %0d cancelled by reset, %0d misses, %0d cycles",
              test_name, u_model.accepted, u_model.delivered, u_model.cancelled, u_model.misses, cycle);
-    if (u_model.errors == 0) begin
+    if (u_model.errors + u_l1.errors == 0) begin
       $display("BENCH PASS");
+    end else if (u_model.errors == 0) begin
+      $display("BENCH FAIL: %0d errors of the L1 model in test %s", u_l1.errors, test_name);
     end else begin
-      $display("BENCH FAIL: %0d errors in test %s", u_model.errors, test_name);
+      $display("BENCH FAIL: %0d errors in test %s, the first at %s", u_model.errors + u_l1.errors, test_name,
+               u_model.first_error);
     end
     $finish;
   end
