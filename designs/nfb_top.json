@@ -84,7 +84,8 @@
       "+test=invalidate",
       "+test=ring",
       "+test=reset",
-      "+test=reset_sweep"
+      "+test=reset_sweep",
+      "+test=fairness"
     ]
   },
   "spec": "doc/specification.rst",

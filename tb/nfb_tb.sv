@@ -55,6 +55,7 @@ module nfb_tb;
   localparam int  SWEEP_RING_CYCLES    = 8;      // ring cycles covered after a ring update
   localparam int  SWEEP_CAPTURE_STEPS  = 8;      // core resets placed in a status transfer
   localparam int  SWEEP_CAPTURE_STRIDE = 5;      // clk cycles between them
+  localparam int  ROTATION_CYCLES      = 2000;   // one lane alone on nodes of two or three banks
 
   // Traffic generators
   localparam int  TRAFFIC_NONE      = 0;
@@ -2240,6 +2241,58 @@ module nfb_tb;
   endtask
 
   // ===========================================================================
+  // Run 11: fairness of grants and credits to streaming lanes
+  // ===========================================================================
+  // Longest wait for beat 0 since the last clear, requests still open included
+  task automatic check_wait(input string what, input int bound);
+    string state;
+    u_model.wait_take_open();
+    state = u_model.wait_open ? "still open" : "delivered";
+    $display("%s: longest wait %0d cycles, lane %0d's request for node %h of bank %0d taken in cycle %0d, %s, bar %0d",
+             what, u_model.wait_longest, u_model.wait_lane, u_model.wait_node, bank_of(u_model.wait_node),
+             u_model.wait_accept, state, bound);
+    if (u_model.wait_longest > bound) begin
+      error($sformatf("%s: lane %0d's request for node %h of bank %0d waited %0d cycles (%s), the bar is %0d", what,
+                      u_model.wait_lane, u_model.wait_node, bank_of(u_model.wait_node), u_model.wait_longest, state,
+                      bound));
+    end
+  endtask
+
+  task automatic stream_rotation(input int lane, input int banks [$], input string what);
+    longint delivered;
+    rotation[lane].delete();
+    foreach (banks[i]) begin
+      rotation[lane].push_back(hot[banks[i]]);
+    end
+    delivered = u_model.lane_delivered[lane];
+    u_model.wait_clear();
+    traffic_on(8'(1 << lane), TRAFFIC_ROTATION);
+    step(ROTATION_CYCLES);
+    $display("%s: lane %0d received %0.3f nodes a cycle", what, lane,
+             real'(u_model.lane_delivered[lane] - delivered) / ROTATION_CYCLES);
+    check_wait(what, STARVATION_BOUND);
+    drain(5000, what);
+  endtask
+
+  task automatic test_fairness();
+    logic [25:0] nodes [$];
+
+    watchdog = 40000;
+    set_l1(32, 32, 100);
+    for (int b = 0; b < BANKS; b++) begin
+      nodes.push_back(hot[b]);
+    end
+    warm(nodes, "fairness warm");
+
+    // One lane alone requests nodes of three, then two banks in turn, in
+    // every cycle with all its tags. It receives a node every two cycles, so
+    // its 64 open requests wait 128 cycles in age order, well under the
+    // streaming bar of 600 cycles.
+    stream_rotation(4, '{0, 1, 2}, "lane 4 alone on banks 0, 1 and 2");
+    stream_rotation(1, '{3, 1}, "lane 1 alone on banks 3 and 1");
+  endtask
+
+  // ===========================================================================
   // Start, run and verdict
   // ===========================================================================
   function automatic logic [31:0] seed_of(input string name);
@@ -2273,17 +2326,18 @@ module nfb_tb;
     wait_ready("power-up");
 
     case (test_name)
-      "workload":    test_workload();
-      "broadcast":   test_broadcast();
-      "latency":     test_latency();
-      "miss_storm":  test_miss_storm();
-      "merge":       test_merge();
-      "fill_race":   test_fill_race();
-      "invalidate":  test_invalidate();
-      "ring":        test_ring();
-      "reset":       test_reset();
-      "reset_sweep": test_reset_sweep();
-      default:       error($sformatf("unknown test %s", test_name));
+      "workload":      test_workload();
+      "broadcast":     test_broadcast();
+      "latency":       test_latency();
+      "miss_storm":    test_miss_storm();
+      "merge":         test_merge();
+      "fill_race":     test_fill_race();
+      "invalidate":    test_invalidate();
+      "ring":          test_ring();
+      "reset":         test_reset();
+      "reset_sweep":   test_reset_sweep();
+      "fairness":      test_fairness();
+      default:         error($sformatf("unknown test %s", test_name));
     endcase
 
     drain(20000, "end of run");
