@@ -56,6 +56,11 @@ module nfb_tb;
   localparam int  SWEEP_CAPTURE_STEPS  = 8;      // core resets placed in a status transfer
   localparam int  SWEEP_CAPTURE_STRIDE = 5;      // clk cycles between them
   localparam int  ROTATION_CYCLES      = 2000;   // one lane alone on nodes of two or three banks
+  localparam int  PAIR_CYCLES          = 1500;   // two lanes streaming to one bank
+  localparam int  PAIR_OPEN            = 16;     // requests open a lane in the pairs
+  // Two lanes with 16 requests open each, served at the bank's one node a
+  // slot, wait 32 / 0.5 = 64 cycles in age order. The bar is four times that.
+  localparam int  PAIR_BOUND           = 256;
 
   // Traffic generators
   localparam int  TRAFFIC_NONE      = 0;
@@ -2274,6 +2279,29 @@ module nfb_tb;
     drain(5000, what);
   endtask
 
+  task automatic stream_pair(input int first, input int second, input int bank);
+    logic [25:0] nodes [$];
+    string       what;
+    what = $sformatf("lanes %0d and %0d on bank %0d", first, second, bank);
+    for (int i = 0; i < 8; i++) begin
+      nodes.push_back(make_node(RESIDENT_TAG + 2, 48 + i, bank));
+    end
+    warm(nodes, {what, ", warm"});
+    rotation[first].delete();
+    rotation[second].delete();
+    for (int i = 0; i < 4; i++) begin
+      rotation[first].push_back(nodes[i]);
+      rotation[second].push_back(nodes[4 + i]);
+    end
+    u_model.wait_clear();
+    traffic_on(8'(1 << first) | 8'(1 << second), TRAFFIC_ROTATION);
+    traffic_limit[first] = PAIR_OPEN;
+    traffic_limit[second] = PAIR_OPEN;
+    step(PAIR_CYCLES);
+    check_wait(what, PAIR_BOUND);
+    drain(5000, what);
+  endtask
+
   task automatic test_fairness();
     logic [25:0] nodes [$];
 
@@ -2290,6 +2318,12 @@ module nfb_tb;
     // streaming bar of 600 cycles.
     stream_rotation(4, '{0, 1, 2}, "lane 4 alone on banks 0, 1 and 2");
     stream_rotation(1, '{3, 1}, "lane 1 alone on banks 3 and 1");
+
+    // Two lanes stream to one bank, each on four resident nodes of its own
+    stream_pair(5, 3, 0);
+    stream_pair(0, 6, 1);
+    stream_pair(2, 7, 2);
+    stream_pair(1, 4, 3);
   endtask
 
   // ===========================================================================
