@@ -86,7 +86,8 @@
       "+test=ring",
       "+test=reset",
       "+test=reset_sweep",
-      "+test=fairness"
+      "+test=fairness",
+      "+test=miss_fairness"
     ]
   },
   "spec": "doc/specification.rst",

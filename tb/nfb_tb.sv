@@ -61,6 +61,12 @@ module nfb_tb;
   // Two lanes with 16 requests open each, served at the bank's one node a
   // slot, wait 32 / 0.5 = 64 cycles in age order. The bar is four times that.
   localparam int  PAIR_BOUND           = 256;
+  localparam int  SET_CYCLES           = 16000;  // eight lanes on one set of one bank
+  localparam int  SET_OPEN             = 8;
+  localparam int  SET_FILL_LATENCY     = 20;
+  // The set serves about one request in 55 to 64 cycles, so 64 requests open
+  // wait 3,500 to 4,100 cycles in age order. The bar is twice the upper one.
+  localparam int  SET_BOUND            = 8200;
 
   // Traffic generators
   localparam int  TRAFFIC_NONE      = 0;
@@ -2327,6 +2333,37 @@ module nfb_tb;
   endtask
 
   // ===========================================================================
+  // Run 12: fairness of misses, conflict replays and the miss port
+  // ===========================================================================
+  task automatic test_miss_fairness();
+    int bank;
+    int set;
+
+    watchdog = 40000;
+
+    // Eight lanes request nodes of one set, half new ones and half three
+    // fixed ones, with eight requests open a lane
+    bank = 1;
+    set = 12;
+    set_l1(SET_FILL_LATENCY - 1, SET_FILL_LATENCY - 1, 100);
+    for (int l = 0; l < LANES; l++) begin
+      traffic_bank[l] = bank;
+      rotation[l].delete();
+      for (int k = 0; k < 3; k++) begin
+        rotation[l].push_back(make_node(RESIDENT_TAG + 8 + k, set, bank));
+      end
+    end
+    u_model.wait_clear();
+    traffic_on(8'hff, TRAFFIC_SET);
+    for (int l = 0; l < LANES; l++) begin
+      traffic_limit[l] = SET_OPEN;
+    end
+    step(SET_CYCLES);
+    check_wait($sformatf("eight lanes on set %0d of bank %0d", set, bank), SET_BOUND);
+    drain(40000, "eight lanes on one set");
+  endtask
+
+  // ===========================================================================
   // Start, run and verdict
   // ===========================================================================
   function automatic logic [31:0] seed_of(input string name);
@@ -2371,6 +2408,7 @@ module nfb_tb;
       "reset":         test_reset();
       "reset_sweep":   test_reset_sweep();
       "fairness":      test_fairness();
+      "miss_fairness": test_miss_fairness();
       default:         error($sformatf("unknown test %s", test_name));
     endcase
 
