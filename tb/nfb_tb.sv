@@ -67,6 +67,13 @@ module nfb_tb;
   // The set serves about one request in 55 to 64 cycles, so 64 requests open
   // wait 3,500 to 4,100 cycles in age order. The bar is twice the upper one.
   localparam int  SET_BOUND            = 8200;
+  localparam int  SLOW_L1_CYCLES       = 10000;  // misses of one bank into a slow L1
+  localparam int  SLOW_L1_OPEN         = 8;
+  localparam int  SLOW_L1_PERIOD       = 40;     // cycles between l1_miss_ready pulses
+  localparam int  SLOW_L1_GAP          = 80;     // percent of cycles without a new request
+  // The L1 takes one miss in 40 cycles, so 64 requests open, each for a new
+  // node, wait 64 x 40 = 2,560 cycles in age order. The bar is twice that.
+  localparam int  SLOW_L1_BOUND        = 5120;
 
   // Traffic generators
   localparam int  TRAFFIC_NONE      = 0;
@@ -2339,7 +2346,7 @@ module nfb_tb;
     int bank;
     int set;
 
-    watchdog = 40000;
+    watchdog = 60000;
 
     // Eight lanes request nodes of one set, half new ones and half three
     // fixed ones, with eight requests open a lane
@@ -2361,6 +2368,26 @@ module nfb_tb;
     step(SET_CYCLES);
     check_wait($sformatf("eight lanes on set %0d of bank %0d", set, bank), SET_BOUND);
     drain(40000, "eight lanes on one set");
+
+    // Every lane misses in one bank while the L1 takes one miss in 40 cycles
+    // and fills it two cycles later
+    bank = 2;
+    set_l1(1, 1, 100);
+    l1_ready_period = SLOW_L1_PERIOD;
+    for (int l = 0; l < LANES; l++) begin
+      traffic_bank[l] = bank;
+    end
+    u_model.wait_clear();
+    traffic_on(8'hff, TRAFFIC_MISS_BANK, SLOW_L1_GAP);
+    for (int l = 0; l < LANES; l++) begin
+      traffic_limit[l] = SLOW_L1_OPEN;
+    end
+    step(SLOW_L1_CYCLES);
+    check_wait($sformatf("misses of bank %0d with l1_miss_ready one cycle in %0d", bank, SLOW_L1_PERIOD),
+               SLOW_L1_BOUND);
+    traffic_off();
+    l1_ready_period = 0;
+    drain(20000, "misses into a slow L1");
   endtask
 
   // ===========================================================================
