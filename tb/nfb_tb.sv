@@ -55,6 +55,9 @@ module nfb_tb;
   localparam int  SWEEP_RING_CYCLES    = 8;      // ring cycles covered after a ring update
   localparam int  SWEEP_CAPTURE_STEPS  = 8;      // core resets placed in a status transfer
   localparam int  SWEEP_CAPTURE_STRIDE = 5;      // clk cycles between them
+  localparam int  EARLY_DELAY_MAX      = 10;     // cycles from the miss offer to an early fill
+  localparam int  EARLY_HOLD           = 60;     // cycles the miss stays offered after it
+  localparam int  EARLY_LATE_FILL      = 300;    // latency of the taken miss, past the later requests
   localparam int  ROTATION_CYCLES      = 2000;   // one lane alone on nodes of two or three banks
   localparam int  PAIR_CYCLES          = 1500;   // two lanes streaming to one bank
   localparam int  PAIR_OPEN            = 16;     // requests open a lane in the pairs
@@ -1627,6 +1630,100 @@ module nfb_tb;
     request_sets(first, 2, "set sweep, first node evicted");
   endtask
 
+  // A fill for node X arrives while its miss is still offered and not taken.
+  // It carries another epoch's data, so a lane that takes it is caught. The
+  // L1 then takes the miss and answers it late, after the lane has asked for
+  // two more nodes of the set and for X again.
+  task automatic early_fills();
+    logic [CHAIN_BITS-1:0] status;
+    logic [25:0]           node_x;
+    logic [25:0]           node_y;
+    logic [25:0]           node_z;
+    int                    mark_x;
+    int                    mark_y;
+    int                    mark_z;
+    int                    lane;
+    int                    bank;
+    int                    early [BANKS];
+    longint                start;
+    longint                taken;
+    string                 what;
+
+    // Counters cleared, so that the dropped fills are these alone
+    ring_write_head(head_config(1, 1, 0), 1);
+    ring_write_head(head_config(1, 0, 0), 1);
+    for (int b = 0; b < BANKS; b++) begin
+      early[b] = 0;
+    end
+    for (int d = 0; d <= EARLY_DELAY_MAX; d++) begin
+      bank = d % BANKS;
+      lane = (3 * d) % LANES;
+      node_x = fresh_node(bank, 16 + d);
+      node_y = fresh_node(bank, 16 + d);
+      node_z = fresh_node(bank, 16 + d);
+      what = $sformatf("early fill %0d cycles after the miss for node %h", d, node_x);
+
+      // Miss held, early fill sent
+      set_l1(EARLY_LATE_FILL, EARLY_LATE_FILL, 0);
+      mark_x = issue(lane, node_x);
+      start = cycle;
+      while (!(l1_miss_valid && l1_miss_node == node_x)) begin
+        step();
+        if (cycle - start > 200) begin
+          error($sformatf("%s: no miss offered", what));
+          break;
+        end
+      end
+      step(d);
+      stray_node = node_x;
+      stray_epoch = epoch + 1;
+      stray_allowed = 1'b1;
+      stray_count++;
+      early[bank]++;
+      start = cycle;
+      while (beat0_cycle(mark_x) < 0 && cycle - start < EARLY_HOLD) begin
+        step();
+      end
+      stray_allowed = 1'b0;
+      if (beat0_cycle(mark_x) >= 0) begin
+        error($sformatf("%s: lane %0d received the node in cycle %0d, from a fill sent before the L1 took the miss",
+                        what, lane, beat0_cycle(mark_x)));
+      end
+
+      // Miss taken and answered late, two more nodes of the set, then X again
+      set_l1(EARLY_LATE_FILL, EARLY_LATE_FILL, 100);
+      wait_miss(node_x, 0, 200, taken);
+      if (taken < 0) begin
+        error($sformatf("%s: miss not taken once l1_miss_ready rose", what));
+      end
+      set_l1(10, 10, 100);
+      mark_y = issue(lane, node_y);
+      wait_mark(mark_y, 500, {what, ", node Y of the set"});
+      mark_z = issue(lane, node_z);
+      wait_mark(mark_z, 500, {what, ", node Z of the set"});
+      void'(issue(lane, node_x));
+      drain(EARLY_LATE_FILL + 1000, what);
+
+      if (misses_of(node_x) != 1) begin
+        error($sformatf("%s: %0d misses sent for the node, expected one", what, misses_of(node_x)));
+      end
+      if (taken >= 0 && beat0_cycle(mark_x) >= 0 && beat0_cycle(mark_x) < taken + EARLY_LATE_FILL) begin
+        error($sformatf("%s: lane %0d received the node in cycle %0d, before the fill of the miss taken in cycle %0d",
+                        what, lane, beat0_cycle(mark_x), taken));
+      end
+    end
+
+    // Every early fill dropped and counted by its bank
+    chain_written = config_chain(1, 0, 0, 4'b0000);
+    ring_read(status);
+    $display("early fills: %0d %0d %0d %0d sent to banks 0 to 3, dropped fills counted %0d %0d %0d %0d", early[0],
+             early[1], early[2], early[3], bank_status(status, 0, STATUS_DROPPED), bank_status(status, 1, STATUS_DROPPED),
+             bank_status(status, 2, STATUS_DROPPED), bank_status(status, 3, STATUS_DROPPED));
+    for (int b = 0; b < BANKS; b++) begin
+      check_status(status, b, STATUS_DROPPED, early[b], "early fills");
+    end
+  endtask
+
   task automatic test_fill_race();
     logic [25:0] nodes [$];
     logic [25:0] node_x;
@@ -1644,7 +1741,7 @@ module nfb_tb;
     int          bank;
     int          set;
 
-    watchdog = 80000;
+    watchdog = 100000;
     sweep_sets();
 
     // A fill completes in the slot of another miss in the same way
@@ -1786,6 +1883,9 @@ module nfb_tb;
       drain(5000, $sformatf("eight lanes on bank %0d", b));
       accept_bound = 0;
     end
+    u_model.latency_limit = 0;
+
+    early_fills();
   endtask
 
   // ===========================================================================
