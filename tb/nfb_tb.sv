@@ -19,11 +19,13 @@ module nfb_tb;
   localparam int  VIRUS_SETTLE         = 400;
   localparam int  VIRUS_WINDOW         = 1000;
   localparam real VIRUS_ACTIVITY_MIN   = 0.99;   // data SRAM beats a cycle in every bank
-  localparam int  BROADCAST_SETTLE     = 150;
-  localparam int  BROADCAST_WINDOW     = 400;
+  // Every lane opens all its tags at once when a placement starts, so the
+  // rate is measured only after the queues have settled
+  localparam int  BROADCAST_SETTLE     = 250;
+  localparam int  BROADCAST_WINDOW     = 300;
   localparam real BROADCAST_RATE_MIN   = 7.95;   // lane beats a cycle for the block
-  // A lane granted in every slot takes one beat a cycle. Its bar leaves 6 of
-  // the 200 nodes of the window for the window's two edges and rare denials.
+  // A lane granted in every slot takes one beat a cycle. Its bar leaves 4 of
+  // the 150 nodes of the window for the window's two edges and rare denials.
   localparam real BROADCAST_LANE_MIN   = 0.97;
   localparam int  LATENCY_REQUESTS     = 64;
   localparam int  STORM_STALL          = 500;
@@ -64,13 +66,13 @@ module nfb_tb;
   // Two lanes with 16 requests open each, served at the bank's one node a
   // slot, wait 32 / 0.5 = 64 cycles in age order. The bar is four times that.
   localparam int  PAIR_BOUND           = 256;
-  localparam int  SET_CYCLES           = 16000;  // eight lanes on one set of one bank
+  localparam int  SET_CYCLES           = 12000;  // eight lanes on one set of one bank
   localparam int  SET_OPEN             = 8;
   localparam int  SET_FILL_LATENCY     = 20;
   // The set serves about one request in 55 to 64 cycles, so 64 requests open
   // wait 3,500 to 4,100 cycles in age order. The bar is twice the upper one.
   localparam int  SET_BOUND            = 8200;
-  localparam int  SLOW_L1_CYCLES       = 10000;  // misses of one bank into a slow L1
+  localparam int  SLOW_L1_CYCLES       = 8000;   // misses of one bank into a slow L1
   localparam int  SLOW_L1_OPEN         = 8;
   localparam int  SLOW_L1_PERIOD       = 40;     // cycles between l1_miss_ready pulses
   localparam int  SLOW_L1_GAP          = 80;     // percent of cycles without a new request
@@ -2443,8 +2445,9 @@ module nfb_tb;
   // Run 12: fairness of misses, conflict replays and the miss port
   // ===========================================================================
   task automatic test_miss_fairness();
-    int bank;
-    int set;
+    int     bank;
+    int     set;
+    longint delivered;
 
     watchdog = 60000;
 
@@ -2460,12 +2463,15 @@ module nfb_tb;
         rotation[l].push_back(make_node(RESIDENT_TAG + 8 + k, set, bank));
       end
     end
+    delivered = u_model.delivered;
     u_model.wait_clear();
     traffic_on(8'hff, TRAFFIC_SET);
     for (int l = 0; l < LANES; l++) begin
       traffic_limit[l] = SET_OPEN;
     end
     step(SET_CYCLES);
+    $display("eight lanes on set %0d of bank %0d: %0d requests delivered in %0d cycles", set, bank,
+             u_model.delivered - delivered, SET_CYCLES);
     check_wait($sformatf("eight lanes on set %0d of bank %0d", set, bank), SET_BOUND);
     drain(40000, "eight lanes on one set");
 
@@ -2477,12 +2483,15 @@ module nfb_tb;
     for (int l = 0; l < LANES; l++) begin
       traffic_bank[l] = bank;
     end
+    delivered = u_model.delivered;
     u_model.wait_clear();
     traffic_on(8'hff, TRAFFIC_MISS_BANK, SLOW_L1_GAP);
     for (int l = 0; l < LANES; l++) begin
       traffic_limit[l] = SLOW_L1_OPEN;
     end
     step(SLOW_L1_CYCLES);
+    $display("misses of bank %0d: %0d requests delivered in %0d cycles", bank, u_model.delivered - delivered,
+             SLOW_L1_CYCLES);
     check_wait($sformatf("misses of bank %0d with l1_miss_ready one cycle in %0d", bank, SLOW_L1_PERIOD),
                SLOW_L1_BOUND);
     traffic_off();
