@@ -1,5 +1,5 @@
 // -----------------------------------------------------------------------------
-// nfb_miss_table.sv  Outstanding misses, fill match and send queue
+// nfb_miss_table.sv  Outstanding misses, fill match and send order
 // -----------------------------------------------------------------------------
 module nfb_miss_table
   import nfb_pkg::*;
@@ -57,7 +57,7 @@ module nfb_miss_table
   // Entries
   // ---------------------------------------------------------------------------
   logic [MISS_ENTRIES-1:0]                     live;
-  logic [MISS_ENTRIES-1:0]                     unsent;
+  logic [MISS_ENTRIES-1:0]                     sent;
   logic [MISS_ENTRIES-1:0][BANK_NODE_BITS-1:0] entry_node;
   logic [MISS_ENTRIES-1:0]                     entry_way;
 
@@ -67,6 +67,8 @@ module nfb_miss_table
   // ---------------------------------------------------------------------------
   // Matches
   // ---------------------------------------------------------------------------
+  // A fill matches only a miss that the L1 has taken. The lookup still sees
+  // every live miss, so that no second miss is made for its node.
   logic [MISS_ENTRIES-1:0] lookup_match;
   logic [MISS_ENTRIES-1:0] fill_match;
   logic [MISS_ENTRIES-1:0] free_pick;
@@ -74,7 +76,7 @@ module nfb_miss_table
   always_comb begin
     for (int i = 0; i < MISS_ENTRIES; i++) begin
       lookup_match[i] = live[i] && (entry_node[i] == lookup_node);
-      fill_match[i]   = live[i] && (entry_node[i] == fill_node);
+      fill_match[i]   = live[i] && sent[i] && (entry_node[i] == fill_node);
     end
   end
 
@@ -87,48 +89,53 @@ module nfb_miss_table
   assign fill_way      = |(fill_match & entry_way);
 
   // ---------------------------------------------------------------------------
-  // Send queue
+  // Miss port and send order
   // ---------------------------------------------------------------------------
-  // miss_accept is registered at the pin, so a miss stays on the port for
-  // the cycle after the accept pulse.
-  logic                    accept_seen;
-  logic                    accept_now;
-  logic [MISS_ENTRIES-1:0] send_pick;
-  logic                    send_load;
+  // Each miss is presented for one cycle after its allocation, and the top
+  // always takes it. The top sends a bank's misses to the L1 in allocation
+  // order and pulses miss_accept for each, so every pulse marks the oldest
+  // miss that is not yet sent.
+  logic                       accept_seen;
+  logic [MISS_INDEX_BITS-1:0] order [MISS_ENTRIES];
+  logic [MISS_INDEX_BITS-1:0] order_head;
+  logic [MISS_INDEX_BITS-1:0] order_tail;
+  logic [MISS_INDEX_BITS-1:0] sent_index;
 
-  assign accept_now = accept_seen && miss_valid;
-  assign send_pick  = lowest(unsent);
-  assign send_load  = (!miss_valid || accept_now) && (|unsent);
+  assign sent_index = order[order_head];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       live        <= '0;
-      unsent      <= '0;
+      sent        <= '0;
       accept_seen <= 1'b0;
+      order_head  <= '0;
+      order_tail  <= '0;
       miss_valid  <= 1'b0;
       miss_node   <= '0;
       miss_index  <= '0;
     end else begin
       accept_seen <= miss_accept;
+      miss_valid  <= allocate;
+      if (allocate) begin
+        order_tail <= order_tail + 1'b1;
+        miss_node  <= allocate_node;
+        miss_index <= allocate_index;
+      end
+      if (accept_seen) begin
+        order_head <= order_head + 1'b1;
+      end
       for (int i = 0; i < MISS_ENTRIES; i++) begin
         if (allocate && (allocate_index == MISS_INDEX_BITS'(i))) begin
-          live[i]   <= 1'b1;
-          unsent[i] <= 1'b1;
+          live[i] <= 1'b1;
+          sent[i] <= 1'b0;
         end else begin
           if (complete && (complete_index == MISS_INDEX_BITS'(i))) begin
             live[i] <= 1'b0;
           end
-          if (send_load && send_pick[i]) begin
-            unsent[i] <= 1'b0;
+          if (accept_seen && (sent_index == MISS_INDEX_BITS'(i))) begin
+            sent[i] <= 1'b1;
           end
         end
-      end
-      if (send_load) begin
-        miss_valid <= 1'b1;
-        miss_node  <= entry_node[encode(send_pick)];
-        miss_index <= encode(send_pick);
-      end else if (accept_now) begin
-        miss_valid <= 1'b0;
       end
     end
   end
@@ -139,6 +146,9 @@ module nfb_miss_table
         entry_node[i] <= allocate_node;
         entry_way[i]  <= allocate_way;
       end
+    end
+    if (allocate) begin
+      order[order_tail] <= allocate_index;
     end
   end
 
@@ -170,10 +180,16 @@ module nfb_miss_table
     allocate |-> !live[allocate_index] && !(|allocate_match)
   );
 
-  // a fill completes only a miss that was sent
+  // a fill completes only a miss that the L1 has taken
   fill_after_send: assert property (
     @(posedge clk) disable iff (!rst_n || !checks_on)
-    complete |-> !unsent[complete_index]
+    complete |-> sent[complete_index]
+  );
+
+  // every accept pulse marks a live miss still waiting to be sent
+  accept_in_order: assert property (
+    @(posedge clk) disable iff (!rst_n || !checks_on)
+    accept_seen |-> live[sent_index] && !sent[sent_index]
   );
 
 `endif

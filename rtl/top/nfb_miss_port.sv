@@ -1,5 +1,5 @@
 // -----------------------------------------------------------------------------
-// nfb_miss_port.sv  Outstanding-miss table and L1 miss port
+// nfb_miss_port.sv  Miss send queues and L1 miss port
 // -----------------------------------------------------------------------------
 module nfb_miss_port
   import nfb_pkg::*;
@@ -11,7 +11,6 @@ module nfb_miss_port
   // misses held by the banks
   input  logic [BANKS-1:0]                 bank_miss_valid,
   input  logic [BANKS*BANK_NODE_BITS-1:0]  bank_miss_node,
-  input  logic [BANKS*MISS_INDEX_BITS-1:0] bank_miss_index,
   output logic [BANKS-1:0]                 miss_accept,
 
   // L1 miss port
@@ -20,20 +19,19 @@ module nfb_miss_port
   output node_t                            l1_miss_node
 );
 
-  localparam int BLANK_BITS = $clog2(ACCEPT_BLANK_CYCLES + 1);
+  localparam int QUEUE_BITS = $clog2(MISS_ENTRIES);
 
-  logic [BANKS-1:0]        miss_valid;
-  bank_node_t              miss_node [BANKS];
-  miss_index_t             miss_index [BANKS];
-  logic [BLANK_BITS-1:0]   blank [BANKS];
-  logic [BANKS-1:0]        take;
-  logic [MISS_ENTRIES-1:0] pending [BANKS];
-  bank_node_t              entry_node [BANKS][MISS_ENTRIES];
-  logic [BANKS-1:0]        bank_pending;
-  logic [BANKS-1:0]        bank_pick;
-  logic [BANK_BITS-1:0]    send_bank;
-  miss_index_t             send_index [BANKS];
-  logic                    send;
+  logic [BANKS-1:0]     miss_valid;
+  bank_node_t           miss_node [BANKS];
+  bank_node_t           entry_node [BANKS][MISS_ENTRIES];
+  logic [QUEUE_BITS:0]  write_pointer [BANKS];
+  logic [QUEUE_BITS:0]  read_pointer [BANKS];
+  logic [BANKS-1:0]     bank_pending;
+  logic [BANKS-1:0]     bank_pick;
+  logic [BANK_BITS-1:0] send_bank;
+  bank_node_t           send_node [BANKS];
+  logic                 send;
+  logic                 transfer;
 
   // ---------------------------------------------------------------------------
   // Bank inputs
@@ -48,62 +46,34 @@ module nfb_miss_port
 
   for (genvar b = 0; b < BANKS; b++) begin : g_bank
     always_ff @(posedge clk) begin
-      miss_node[b]  <= bank_miss_node[b*BANK_NODE_BITS +: BANK_NODE_BITS];
-      miss_index[b] <= bank_miss_index[b*MISS_INDEX_BITS +: MISS_INDEX_BITS];
+      miss_node[b] <= bank_miss_node[b*BANK_NODE_BITS +: BANK_NODE_BITS];
     end
 
-    // Every bank has its own row, so each bank's miss is taken at once. A bank
-    // reuses an index only after that miss has been filled.
-    assign take[b] = miss_valid[b] && (blank[b] == '0);
-
+    // Send queue of the bank, in its allocation order. It never overflows,
+    // because it holds only misses that the bank still counts as unsent,
+    // at most eight.
     always_ff @(posedge clk) begin
       if (!rst_n) begin
-        blank[b] <= '0;
-      end else if (take[b]) begin
-        blank[b] <= BLANK_BITS'(ACCEPT_BLANK_CYCLES);
-      end else if (blank[b] != '0) begin
-        blank[b] <= blank[b] - 1'b1;
-      end
-    end
-
-    // table row
-    for (genvar i = 0; i < MISS_ENTRIES; i++) begin : g_entry
-      always_ff @(posedge clk) begin
-        if (!rst_n) begin
-          pending[b][i] <= 1'b0;
-        end else if (take[b] && (miss_index[b] == MISS_INDEX_BITS'(i))) begin
-          pending[b][i] <= 1'b1;
-        end else if (send && bank_pick[b] && (send_index[b] == MISS_INDEX_BITS'(i))) begin
-          pending[b][i] <= 1'b0;
+        write_pointer[b] <= '0;
+        read_pointer[b]  <= '0;
+      end else begin
+        if (miss_valid[b]) begin
+          write_pointer[b] <= write_pointer[b] + 1'b1;
         end
-      end
-
-      always_ff @(posedge clk) begin
-        if (take[b] && (miss_index[b] == MISS_INDEX_BITS'(i))) begin
-          entry_node[b][i] <= miss_node[b];
+        if (send && bank_pick[b]) begin
+          read_pointer[b] <= read_pointer[b] + 1'b1;
         end
       end
     end
 
-    assign bank_pending[b] = |pending[b];
-
-    // lowest pending index of the row
-    always_comb begin
-      send_index[b] = '0;
-      for (int i = MISS_ENTRIES - 1; i >= 0; i--) begin
-        if (pending[b][i]) begin
-          send_index[b] = MISS_INDEX_BITS'(i);
-        end
+    always_ff @(posedge clk) begin
+      if (miss_valid[b]) begin
+        entry_node[b][write_pointer[b][QUEUE_BITS-1:0]] <= miss_node[b];
       end
     end
-  end
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      miss_accept <= '0;
-    end else begin
-      miss_accept <= take;
-    end
+    assign bank_pending[b] = write_pointer[b] != read_pointer[b];
+    assign send_node[b]    = entry_node[b][read_pointer[b][QUEUE_BITS-1:0]];
   end
 
   // ---------------------------------------------------------------------------
@@ -144,8 +114,46 @@ module nfb_miss_port
 
   always_ff @(posedge clk) begin
     if (send) begin
-      l1_miss_node <= {entry_node[send_bank][send_index[send_bank]], send_bank};
+      l1_miss_node <= {send_node[send_bank], send_bank};
     end
   end
+
+  // ---------------------------------------------------------------------------
+  // Transfer notice to the bank
+  // ---------------------------------------------------------------------------
+  assign transfer = l1_miss_valid && l1_miss_ready;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      miss_accept <= '0;
+    end else begin
+      for (int b = 0; b < BANKS; b++) begin
+        miss_accept[b] <= transfer && (l1_miss_node[BANK_BITS-1:0] == BANK_BITS'(b));
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Assertions
+  // ---------------------------------------------------------------------------
+`ifndef SYNTHESIS
+  // The checks start at the first reset. From a random start the state
+  // breaks them until the reset tree reaches this unit.
+  logic checks_on = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      checks_on <= 1'b1;
+    end
+  end
+
+  for (genvar b = 0; b < BANKS; b++) begin : g_check
+    queue_room: assert property (
+      @(posedge clk) disable iff (!rst_n || !checks_on)
+      miss_valid[b] |-> (write_pointer[b] - read_pointer[b]) < (QUEUE_BITS+1)'(MISS_ENTRIES)
+    );
+  end
+
+`endif
 
 endmodule

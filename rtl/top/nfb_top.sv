@@ -122,7 +122,10 @@ module nfb_top
   logic [BANKS-1:0]                 defer_accept;
   logic [BANKS-1:0]                 bank_miss_valid;
   logic [BANKS*BANK_NODE_BITS-1:0]  bank_miss_node;
+  // The miss port keeps each bank's misses in order, not by index.
+  // verilator lint_off UNUSEDSIGNAL
   logic [BANKS*MISS_INDEX_BITS-1:0] bank_miss_index;
+  // verilator lint_on UNUSEDSIGNAL
   logic [BANKS-1:0]                 miss_accept;
   logic [BANKS-1:0]                 bank_completion_valid;
   logic [BANKS*MISS_INDEX_BITS-1:0] bank_completion_index;
@@ -399,7 +402,6 @@ module nfb_top
     .port_rst_n      (core_sync_rst_n),
     .bank_miss_valid (bank_miss_valid),
     .bank_miss_node  (bank_miss_node),
-    .bank_miss_index (bank_miss_index),
     .miss_accept     (miss_accept),
     .l1_miss_valid   (l1_miss_valid),
     .l1_miss_ready   (l1_miss_ready),
