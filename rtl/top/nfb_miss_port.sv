@@ -32,6 +32,7 @@ module nfb_miss_port
   bank_node_t           send_node [BANKS];
   logic                 send;
   logic                 transfer;
+  logic [BANK_BITS-1:0] transfer_bank;
 
   // ---------------------------------------------------------------------------
   // Bank inputs
@@ -121,16 +122,24 @@ module nfb_miss_port
   // ---------------------------------------------------------------------------
   // Transfer notice to the bank
   // ---------------------------------------------------------------------------
-  assign transfer = l1_miss_valid && l1_miss_ready;
-
+  // The transfer is registered before it goes to the bank. That keeps
+  // l1_miss_ready on one flop, and the bank then marks a miss sent only after
+  // every fill transferred before the miss has passed its match, in either
+  // slot phase.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      transfer    <= 1'b0;
       miss_accept <= '0;
     end else begin
+      transfer <= l1_miss_valid && l1_miss_ready;
       for (int b = 0; b < BANKS; b++) begin
-        miss_accept[b] <= transfer && (l1_miss_node[BANK_BITS-1:0] == BANK_BITS'(b));
+        miss_accept[b] <= transfer && (transfer_bank == BANK_BITS'(b));
       end
     end
+  end
+
+  always_ff @(posedge clk) begin
+    transfer_bank <= l1_miss_node[BANK_BITS-1:0];
   end
 
   // ---------------------------------------------------------------------------
