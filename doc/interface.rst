@@ -182,6 +182,12 @@ waiting for it is held, or in the       completion came while it was held or in 
 cycle the group is written              write. No group waits for a completion that has passed.
 A fill arrives for a node with no       Dropped and counted. The same holds for a second fill of
 outstanding miss                        one node.
+A fill arrives for a node whose miss    Dropped and counted, since the miss is not outstanding.
+is offered and not yet transferred      The miss stays offered, and the fill that answers its
+                                        transfer completes it. A fill whose beat 0 is
+                                        transferred at the edge that transfers its miss is
+                                        either dropped or taken as that miss's fill, and the
+                                        order is free.
 A newly filled way could be evicted     The way stays protected until the group that caused the
 before its requester reads it           miss has delivered to all its lanes, or until an
                                         invalidate.
@@ -351,11 +357,16 @@ cycle after the top registers the grant. The cycle of each port within a slot is
 Specification, section 4.1, and the budget of each port, ``grant_mask`` included, in the Port
 Budgets, section 2.
 
-``defer_accept`` and ``miss_accept`` are one-cycle pulses. The pulse reaches the bank's pin register
-a cycle later, and the bank's next group or miss comes back through its output register and the
-top's input register, so the top's copy of the port still shows the accepted one for a while. The
-top therefore ignores ``defer_*`` and ``miss_*`` of a bank for ``ACCEPT_BLANK_CYCLES`` = 3 cycles,
-starting with the cycle of each accept pulse.
+``defer_accept`` is a one-cycle pulse. The pulse reaches the bank's pin register a cycle later, and
+the bank's next group comes back through its output register and the top's input register, so the
+top's copy of the port still shows the accepted group for a while. The top therefore ignores
+``defer_*`` of a bank for ``ACCEPT_BLANK_CYCLES`` = 3 cycles, starting with the cycle of each
+accept pulse.
+
+``miss_valid`` is high for one cycle for each miss that the bank allocates, and the top takes every
+such miss. ``miss_accept`` is a one-cycle pulse for each miss of the bank that the L1 takes, two
+cycles after its transfer on ``l1_miss_*`` and in the order in which the bank presented the misses.
+The bank has at most eight misses presented and not yet accepted.
 
 7.2 Port list
 -------------
@@ -400,10 +411,10 @@ Port                    Dir  Width  Meaning
 ``defer_owner_way``     out  1      That way
 ``defer_woken``         out  1      The awaited event has happened, write the group as ready
 ``defer_accept``        in   1      The top has taken the group
-``miss_valid``          out  1      A miss is presented
+``miss_valid``          out  1      A miss is allocated, high for one cycle
 ``miss_node``           out  24     node[25:2] of the miss
-``miss_index``          out  3      Miss table index
-``miss_accept``         in   1      The top has taken the miss
+``miss_index``          out  3      Miss table index, not used by the top
+``miss_accept``         in   1      The L1 has taken the bank's oldest miss not yet accepted
 ``fill_valid``          in   1      A fill beat for this bank
 ``fill_last``           in   1      Beat 1 of the fill
 ``fill_node``           in   24     node[25:2] of the fill

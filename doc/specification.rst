@@ -148,8 +148,9 @@ and beat 1 in c1. The hit looked up in slot F, whose read would take F+1, is can
 reaches the SRAMs. No beat is sent, and the entry becomes eligible again with its mask unchanged.
 The top's grant registered at the end of F.c1 is zero for that bank (section 3.4).
 
-The fill node is matched against the bank's miss table of eight entries. On a match both beats are
-written to the recorded way. At the end of slot F+1 the way's ``valid`` and ``protect`` flops are
+The fill node is matched against those misses of the bank's table that the L1 has taken. A fill
+whose beat 0 is transferred at the L1 port before its miss is transferred therefore finds no match
+(section 3.3). On a match both beats are written to the recorded way. At the end of slot F+1 the way's ``valid`` and ``protect`` flops are
 set, ``fill_pending`` is cleared, the miss entry is freed and a completion with the miss index is
 reported to the top. A fill that matches no miss is dropped and counted.
 
@@ -262,9 +263,22 @@ Any group                          When written, if its bank presented it as wok
 3.3 Misses and fills
 --------------------
 
-The top takes each miss that a bank presents at once into that bank's row of eight entries, at
-the bank's miss index. A miss arbiter forwards one miss a cycle, the lowest index of the chosen
-bank first, to the registered ``l1_miss_*`` port, where it is held until ``l1_miss_ready``.
+A bank presents each miss for one cycle, in the cycle after its allocation, and the top writes it
+into that bank's send queue of eight entries. The queue cannot overflow, because a bank has at most
+eight misses that the L1 has not taken. A miss arbiter forwards one miss a cycle to the registered
+``l1_miss_*`` port, where it is held until ``l1_miss_ready``. It chooses the bank round robin and
+takes that bank's oldest miss, so each bank's misses reach the L1 in the order of their allocation.
+Between the cycle in which the top takes a miss and the transfer of that miss, at most 32 other
+misses are transferred: the one held on the port, seven ahead of it in its own queue, and at most
+three of other banks before each of the eight turns of its bank.
+
+Each transfer is registered at the port and reaches the miss's bank on ``miss_accept`` two cycles
+after the transfer edge. The queue and the bank keep the same order, so the pulse marks the bank's
+oldest miss that the L1 has not taken, and the bank matches fills against that miss from the fourth
+cycle after the transfer edge. A fill beat 0 reaches the bank's match three or four cycles after
+its own transfer edge, depending on the slot phase. A fill transferred before its miss is therefore
+dropped and counted, one transferred after it is matched, and one transferred at the same edge may
+be either.
 
 Fill beats are registered at the pins and delayed by zero or one cycle so that each node takes one
 slot on the fill bus, beat 0 in c0. That bus is one 256-bit bus along the spine with a valid for the
@@ -564,7 +578,7 @@ orientation.
 
 Each lane's input queue, 4:1 beat multiplexer and output registers sit under its 75 um segment of
 the south edge. The deferral queue macros, the steering and credit logic, the miss arbiter, the
-miss tables and the L1 registers sit at the centre of the spine. The top's cells are sparse in the
+miss send queues and the L1 registers sit at the centre of the spine. The top's cells are sparse in the
 spine, as expected for a bus spine. The outer channels carry only the ring and power. The middle
 channel keeps rows in its northern 20 um, which hold each L1 input's first buffer and each L1
 output's last buffer beside its pin, and all the L1 wires run down it to the spine. The pins are
