@@ -85,7 +85,9 @@
       "+test=invalidate",
       "+test=ring",
       "+test=reset",
-      "+test=reset_sweep"
+      "+test=reset_sweep",
+      "+test=fairness",
+      "+test=miss_fairness"
     ]
   },
   "spec": "doc/specification.rst",
