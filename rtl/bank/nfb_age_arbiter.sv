@@ -1,15 +1,19 @@
 // -----------------------------------------------------------------------------
 // nfb_age_arbiter.sv  Allocation-order matrix and oldest-first grants
 // -----------------------------------------------------------------------------
-module nfb_age_arbiter #(
+module nfb_age_arbiter
+  import nfb_pkg::*;
+#(
   parameter int ENTRIES = 16
 ) (
-  input  logic               clk,
-  input  logic [ENTRIES-1:0] claimed,
-  input  logic [ENTRIES-1:0] issue_request,
-  input  logic [ENTRIES-1:0] defer_request,
-  output logic [ENTRIES-1:0] issue_grant,
-  output logic [ENTRIES-1:0] defer_grant
+  input  logic                          clk,
+  input  logic [ENTRIES-1:0]            claimed,
+  input  logic [ENTRIES-1:0]            issue_request,
+  input  logic [ENTRIES-1:0]            defer_request,
+  input  logic [LANES-1:0][ENTRIES-1:0] denied_request,
+  output logic [ENTRIES-1:0]            issue_grant,
+  output logic [ENTRIES-1:0]            defer_grant,
+  output logic [LANES-1:0][ENTRIES-1:0] denied_oldest
 );
 
   // ---------------------------------------------------------------------------
@@ -43,6 +47,9 @@ module nfb_age_arbiter #(
     for (int e = 0; e < ENTRIES; e++) begin
       issue_grant[e] = issue_request[e] && (&(precedes[e] | ~issue_request));
       defer_grant[e] = defer_request[e] && (&(precedes[e] | ~defer_request));
+      for (int lane = 0; lane < LANES; lane++) begin
+        denied_oldest[lane][e] = denied_request[lane][e] && (&(precedes[e] | ~denied_request[lane]));
+      end
     end
   end
 

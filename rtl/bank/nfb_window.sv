@@ -79,6 +79,7 @@ module nfb_window
   logic [ENTRIES-1:0]                                entry_conflict;
   logic [ENTRIES-1:0][MISS_INDEX_BITS-1:0]           entry_index;
   logic [ENTRIES-1:0]                                entry_woken;
+  logic [ENTRIES-1:0][LANES-1:0]                     entry_denied;
 
   assign entry_waiting = entry_valid & ~entry_busy & ~entry_held;
   assign entry_open    = (|lane_valid || group_valid) ? ~entry_valid : '0;
@@ -119,35 +120,65 @@ module nfb_window
   // ---------------------------------------------------------------------------
   // Age order and grants
   // ---------------------------------------------------------------------------
-  logic [ENTRIES-1:0] issue_request;
-  logic [ENTRIES-1:0] issue_grant;
-  logic [ENTRIES-1:0] defer_request;
-  logic [ENTRIES-1:0] defer_grant;
-  logic [ENTRIES-1:0] defer_entry;
-  logic [ENTRIES-1:0] presented;
+  logic [ENTRIES-1:0]            issue_request;
+  logic [ENTRIES-1:0]            issue_grant;
+  logic [ENTRIES-1:0]            issue_ready;
+  logic [ENTRIES-1:0]            open_seen;
+  logic [ENTRIES-1:0]            claim_seen;
+  logic [ENTRIES-1:0]            defer_request;
+  logic [ENTRIES-1:0]            defer_grant;
+  logic [ENTRIES-1:0]            defer_entry;
+  logic [ENTRIES-1:0]            presented;
+  logic [LANES-1:0][ENTRIES-1:0] denied_request;
+  logic [LANES-1:0][ENTRIES-1:0] denied_oldest;
+  logic [LANES-1:0]              lane_held;
+  logic [LANES-1:0]              lane_held_elsewhere;
+  logic [LANES-1:0]              lane_freeing;
+  logic [ENTRIES-1:0][LANES-1:0] lane_open;
 
   // The arbiter runs in c1, so its choice is registered at the slot boundary
   // and its set addresses the tag SRAMs for the next c0.
-  assign issue_request = slot_c0 ? '0 : entry_waiting;
+  assign issue_request = slot_c0 ? '0 : entry_waiting & issue_ready;
   assign presented     = defer_valid ? defer_entry : '0;
   assign defer_request = entry_held & ~presented;
 
   nfb_age_arbiter #(
     .ENTRIES (ENTRIES)
   ) u_age (
-    .clk           (clk),
-    .claimed       (claimed),
-    .issue_request (issue_request),
-    .defer_request (defer_request),
-    .issue_grant   (issue_grant),
-    .defer_grant   (defer_grant)
+    .clk            (clk),
+    .claimed        (claimed),
+    .issue_request  (issue_request),
+    .defer_request  (defer_request),
+    .denied_request (denied_request),
+    .issue_grant    (issue_grant),
+    .defer_grant    (defer_grant),
+    .denied_oldest  (denied_oldest)
   );
+
+  // Denied lanes
+  // The top keeps its order of denied banks per bank, so a bank offers a
+  // lane that it was denied from the oldest entry denied it alone, until
+  // that entry is granted. The bank's next offer of the lane is then the
+  // denied request's own.
+  always_comb begin
+    for (int lane = 0; lane < LANES; lane++) begin
+      for (int e = 0; e < ENTRIES; e++) begin
+        denied_request[lane][e] = entry_denied[e][lane];
+      end
+      lane_held[lane] = |denied_request[lane];
+      for (int e = 0; e < ENTRIES; e++) begin
+        lane_open[e][lane] = !lane_held[lane] || denied_oldest[lane][e];
+      end
+    end
+  end
 
   // ---------------------------------------------------------------------------
   // Issue and lookup pointers
   // ---------------------------------------------------------------------------
   logic [ENTRIES-1:0] lookup_entry;
   logic [ENTRIES-1:0] read_entry;
+  logic [LANES-1:0]   read_offer;
+  logic               read_pending;
 
   assign issue_valid = |issue_grant;
 
@@ -174,6 +205,43 @@ module nfb_window
     end
   end
 
+  always_ff @(posedge clk) begin
+    if (result_read) begin
+      read_offer <= lookup_mask;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      read_pending <= 1'b0;
+    end else begin
+      read_pending <= result_read;
+    end
+  end
+
+  // An entry whose lanes are all held back is not issued. The denied lanes
+  // change only at the end of c1, so the test is registered in c0 for the
+  // pick in c1. An entry claimed in that c0 is taken as ready, since its
+  // mask was not yet loaded. A lane held by the entry in its read alone is
+  // taken as open, since the offer is formed from the settled lanes in the
+  // next c0 and a lane denied once more is then left out.
+  always_comb begin
+    for (int lane = 0; lane < LANES; lane++) begin
+      lane_held_elsewhere[lane] = |(denied_request[lane] & ~read_entry);
+    end
+  end
+
+  assign lane_freeing = read_pending ? read_offer & ~lane_held_elsewhere : '0;
+
+  always_ff @(posedge clk) begin
+    for (int e = 0; e < ENTRIES; e++) begin
+      open_seen[e] <= |(entry_mask[e] & (lane_open[e] | lane_freeing));
+    end
+    claim_seen <= claimed;
+  end
+
+  assign issue_ready = open_seen | claim_seen;
+
   always_comb begin
     lookup_mask      = '0;
     lookup_owner     = 1'b0;
@@ -181,7 +249,7 @@ module nfb_window
     read_tags        = '0;
     for (int e = 0; e < ENTRIES; e++) begin
       if (lookup_entry[e]) begin
-        lookup_mask      = lookup_mask | entry_mask[e];
+        lookup_mask      = lookup_mask | (entry_mask[e] & lane_open[e]);
         lookup_owner     = lookup_owner | entry_owner[e];
         lookup_owner_way = lookup_owner_way | entry_owner_way[e];
       end
@@ -300,6 +368,15 @@ module nfb_window
 
       if (entering || entry_held[e]) begin
         entry_woken[e] <= woken_next[e];
+      end
+    end
+
+    // lanes offered and not granted at the last read
+    always_ff @(posedge clk) begin
+      if (!rst_n || entering) begin
+        entry_denied[e] <= '0;
+      end else if (read_clear) begin
+        entry_denied[e] <= (entry_denied[e] | read_offer) & ~read_sent;
       end
     end
 
