@@ -166,9 +166,10 @@ one node in one cycle                   that finds a waiting entry for the node 
 Two banks offer one lane in one slot    One bank is granted the lane. A bank denied the lane
                                         earlier wins, the longest waiting first, and otherwise
                                         the bank is chosen round robin. The other keeps the lane
-                                        in its entry and offers it again later, and it is granted
-                                        within four of its offers. The order of the two nodes is
-                                        free.
+                                        in its entry and offers it again from that entry alone,
+                                        and the request is granted within five of its entry's
+                                        offers (Specification, section 3.5). The order of the
+                                        two nodes is free.
 A fill lands in a slot for which a      Not possible. A fill on the bank's pins in slot F
 bank has a read                         writes the data SRAMs in slot F+1. The top's grant
                                         registered at the end of F.c1 is zero for that bank

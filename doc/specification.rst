@@ -111,10 +111,10 @@ entry.
 2.3 Issue and lookup
 --------------------
 
-An age arbiter picks the oldest waiting entry in c1 and issues it at the slot boundary. The issued
-entry reads both tags in c0. The tags are compared from the SRAM output in that cycle together with
-the ``valid`` flops, the node is compared with the eight entries of the bank's miss table, and the
-result is acted on in c1.
+An age arbiter picks the oldest waiting entry that has a lane to offer (section 3.5) in c1 and
+issues it at the slot boundary. The issued entry reads both tags in c0. The tags are compared from
+the SRAM output in that cycle together with the ``valid`` flops, the node is compared with the
+eight entries of the bank's miss table, and the result is acted on in c1.
 
 The tag of an allocation made in slot S is written in S+1.c1, after the lookup of slot S+1 has read
 the set. That lookup still sees the allocation. The way's ``valid`` flop is cleared at the
@@ -181,11 +181,16 @@ taken again. The other banks keep running. An invalidate loaded while one runs i
 bank starts again when that one ends.
 
 An invalidate ends at most 8 cycles after both its window is empty and the last of the bank's
-outstanding misses has completed. When each lane of an entry is granted within four of the entry's
-offers, the window is empty within 6 x (4 x ``WINDOW_ENTRIES`` + 8) cycles of the start, 288
-cycles for 10 entries, once the top takes the held groups as they are presented. Each entry is
-then issued at most four times, fill slots add at most eight cancelled reads, and an entry waits
-two slots after its read before it can be issued again, so an issue takes at most three slots.
+outstanding misses has completed. The window is empty within 6 x (7 x R + ``WINDOW_ENTRIES`` + 8)
+cycles of the start, R being the lane requests that it holds, once the top takes the held groups
+as they are presented. For a full window of 10 entries with eight lanes each that is 3,468
+cycles. A bank is denied a lane at most three times in a row (section 3.5), so the lane requests
+take at most 4 x R offers, of which at most 3 x R are denied. Every issue offers a lane, except a
+lookup that moves its entry out of the window (one an entry), a read that a fill cancels (at most
+eight) and an issue picked in the slot after a denial that finds all its lanes held back when its
+offer is formed (at most one a denial). An issue follows the one before within three slots,
+because an entry waits two slots after its read and the oldest entry denied a lane is never held
+back.
 
 3 Top level
 ===========
@@ -313,7 +318,20 @@ waiting first, and it leaves that order when it is granted. When no denied bank 
 robin whose pointer moves only past its winner picks the bank. Once denied, a bank is granted the
 lane within four of its offers, offers in its fill slots not counted.
 
-In the bank the window is served by age, oldest first.
+The bank carries that order to the request. Each entry records the lanes that were offered at its
+read and not granted. While an entry holds a lane denied, the bank offers that lane from the oldest
+entry that holds it denied and from no other, so the bank's next offers of the lane are that
+request's own. An entry all of whose lanes are held back in this way is not issued, and the age
+arbiter issues the oldest of the other waiting entries. The offer of the slot after a denial is
+formed before the bank knows of it, so a bank holds at most two entries denied one lane, and a
+denied request is granted within five of its entry's offers, offers in fill slots not counted.
+When the entries concerned are issued as soon as they wait, an entry offers again three slots
+after its last offer, and a request is granted within 19 slots (38 cycles) of its first offer.
+Each read of those entries that a fill cancels adds two slots.
+
+A lane held back for the entry in its read counts as open when the next entry is picked, because
+that entry's offer is formed from the settled lanes one cycle later. The bank's other entries then
+offer the lane from the slot after the one in which it is granted.
 
 4 Pipeline and slots
 ====================
