@@ -93,6 +93,7 @@ module nfb_window
   logic [ENTRIES-1:0]                     claimed;
   logic [ENTRIES-1:0][BANK_NODE_BITS-1:0] allocate_node;
   logic [LANES-1:0]                       lane_shared;
+  logic [LANES-1:0]                       lane_first;
 
   nfb_window_match #(
     .ENTRIES (ENTRIES)
@@ -113,7 +114,8 @@ module nfb_window
     .allocate      (allocate),
     .claimed       (claimed),
     .allocate_node (allocate_node),
-    .lane_shared   (lane_shared)
+    .lane_shared   (lane_shared),
+    .lane_first    (lane_first)
   );
 
   // ---------------------------------------------------------------------------
@@ -431,31 +433,45 @@ module nfb_window
   // ---------------------------------------------------------------------------
   // Credits
   // ---------------------------------------------------------------------------
-  // A credit returns for every freed entry and for every lane arrival that
-  // took no entry of its own. The events are registered before they are
-  // counted, which keeps the count off the merge path.
-  logic [LANES-1:0] shared_seen;
-  logic             read_freed_seen;
-  logic             accept_freed_seen;
+  // A credit returns for every freed entry and for every node of a cycle's
+  // lane arrivals that took no entry of its own. The top returns the credits
+  // of the node's other lanes itself. The events are registered before they
+  // are counted, which keeps the count off the merge path.
+  logic [LANES-1:0]       shared_seen;
+  logic [LANES-1:0]       first_seen;
+  logic [LANES-1:0]       lead_seen;
+  logic                   read_freed_seen;
+  logic                   accept_freed_seen;
+  logic [SHARED_BITS-1:0] node_count;
+  logic [SHARED_BITS-1:0] lead_count;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       shared_seen       <= '0;
+      first_seen        <= '0;
+      lead_seen         <= '0;
       read_freed_seen   <= 1'b0;
       accept_freed_seen <= 1'b0;
       credit_return     <= '0;
     end else begin
       shared_seen       <= lane_shared;
+      first_seen        <= lane_first;
+      lead_seen         <= lane_valid & ~lane_shared;
       read_freed_seen   <= |freed_by_read;
       accept_freed_seen <= |freed_by_accept;
-      credit_return     <= CREDIT_BITS'(merge_count) + CREDIT_BITS'(read_freed_seen) + CREDIT_BITS'(accept_freed_seen);
+      credit_return     <= CREDIT_BITS'(node_count) - CREDIT_BITS'(lead_count) +
+                           CREDIT_BITS'(read_freed_seen) + CREDIT_BITS'(accept_freed_seen);
     end
   end
 
   always_comb begin
     merge_count = '0;
+    node_count  = '0;
+    lead_count  = '0;
     for (int lane = 0; lane < LANES; lane++) begin
       merge_count = merge_count + SHARED_BITS'(shared_seen[lane]);
+      node_count  = node_count + SHARED_BITS'(first_seen[lane]);
+      lead_count  = lead_count + SHARED_BITS'(lead_seen[lane]);
     end
   end
 
@@ -512,6 +528,12 @@ module nfb_window
   group_has_room: assert property (
     @(posedge clk) disable iff (!rst_n || !checks_on)
     group_valid |-> |group_target
+  );
+
+  // the top's credits leave a free entry to offer to every arrival
+  arrival_offered: assert property (
+    @(posedge clk) disable iff (!rst_n || !checks_on)
+    $countones(claimed) == $countones({group_valid, lane_valid})
   );
 
 `endif

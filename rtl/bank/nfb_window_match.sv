@@ -22,7 +22,8 @@ module nfb_window_match
   output logic [ENTRIES-1:0]                     allocate,
   output logic [ENTRIES-1:0]                     claimed,
   output logic [ENTRIES-1:0][BANK_NODE_BITS-1:0] allocate_node,
-  output logic [LANES-1:0]                       lane_shared
+  output logic [LANES-1:0]                       lane_shared,
+  output logic [LANES-1:0]                       lane_first
 );
 
   localparam int ARRIVALS   = LANES + 1;
@@ -293,5 +294,12 @@ module nfb_window_match
   end
 
   assign lane_shared = lane_valid & ~leads;
+
+  // first lane of each node among the lane arrivals
+  always_comb begin
+    for (int lane = 0; lane < LANES; lane++) begin
+      lane_first[lane] = lane_valid[lane] && !(|(same_node[lane] & lane_valid));
+    end
+  end
 
 endmodule

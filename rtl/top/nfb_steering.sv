@@ -78,6 +78,9 @@ module nfb_steering
   logic [LANES-1:0]              push_select;
   logic [LANES-1:0]              push_candidate;
   logic [LANES-1:0]              lane_win;
+  logic [LANES-1:0]              steered_same [LANES];
+  logic [LANES-1:0]              steered_repeat [BANKS];
+  logic [CREDIT_BITS-1:0]        repeat_return [BANKS];
 
   // first lane of `candidates` after `turn`, cyclic, or `turn` when none is
   function automatic logic [LANES-1:0] next_turn(input logic [LANES-1:0] candidates,
@@ -265,8 +268,10 @@ module nfb_steering
     // With more requests than free credits every credit is taken, which
     // leaves the returns and the limit's step. That result and the count
     // less the requests are formed side by side, and the compare selects.
-    assign free_left[b]  = free[b] + $signed(FREE_BITS'(credit_return[b*CREDIT_BITS +: CREDIT_BITS])) + limit_step;
-    assign free_floor[b] = $signed(FREE_BITS'(credit_return[b*CREDIT_BITS +: CREDIT_BITS])) + limit_step;
+    assign free_left[b]  = free[b] + $signed(FREE_BITS'(credit_return[b*CREDIT_BITS +: CREDIT_BITS])) +
+                           $signed(FREE_BITS'(repeat_return[b])) + limit_step;
+    assign free_floor[b] = $signed(FREE_BITS'(credit_return[b*CREDIT_BITS +: CREDIT_BITS])) +
+                           $signed(FREE_BITS'(repeat_return[b])) + limit_step;
 
     always_comb begin
       if (!credit_above[b][0]) begin
@@ -321,7 +326,7 @@ module nfb_steering
     returned_total = '0;
     entered_total  = '0;
     for (int b = 0; b < BANKS; b++) begin
-      returned_total = returned_total + ROOM_BITS'(credit_return[b*CREDIT_BITS +: CREDIT_BITS]);
+      returned_total = returned_total + ROOM_BITS'(credit_return[b*CREDIT_BITS +: CREDIT_BITS]) + ROOM_BITS'(repeat_return[b]);
     end
     for (int l = 0; l < LANES; l++) begin
       entered_total = entered_total + ROOM_BITS'(entered[l]);
@@ -362,6 +367,32 @@ module nfb_steering
   end
 
   // ---------------------------------------------------------------------------
+  // Early return for repeated nodes
+  // ---------------------------------------------------------------------------
+  // Lanes steered to one bank for one node in one cycle take one entry at
+  // most, so the repeats of the node give their credits back in the next
+  // cycle. They hold them until then because the window offers an entry to
+  // every arrival and keeps the offered entries out of its next list.
+  always_comb begin
+    for (int l = 0; l < LANES; l++) begin
+      for (int m = 0; m < LANES; m++) begin
+        steered_same[l][m] = (m < l) &&
+                             (steer_node[l*BANK_NODE_BITS +: BANK_NODE_BITS] == steer_node[m*BANK_NODE_BITS +: BANK_NODE_BITS]);
+      end
+    end
+  end
+
+  for (genvar b = 0; b < BANKS; b++) begin : g_repeat_return
+    always_comb begin
+      repeat_return[b] = '0;
+      for (int l = 0; l < LANES; l++) begin
+        steered_repeat[b][l] = steer_valid[b*LANES + l] && (|(steered_same[l] & steer_valid[b*LANES +: LANES]));
+        repeat_return[b] = repeat_return[b] + CREDIT_BITS'(steered_repeat[b][l]);
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------------------
   // Assertions
   // ---------------------------------------------------------------------------
 `ifndef SYNTHESIS
@@ -379,6 +410,14 @@ module nfb_steering
     stalled_head_kept: assert property (
       @(posedge clk) disable iff (!rst_n || !checks_on)
       stalled[l] |-> head_valid[l] && !entered[l]
+    );
+  end
+
+  // no credit is returned twice
+  for (genvar b = 0; b < BANKS; b++) begin : g_credit_check
+    credits_within_limit: assert property (
+      @(posedge clk) disable iff (!rst_n || !checks_on)
+      free[b] <= $signed(FREE_BITS'(limit))
     );
   end
 `endif
