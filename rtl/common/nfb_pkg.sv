@@ -34,7 +34,7 @@ package nfb_pkg;
   // cycle later, and the bank's answer comes back through its output register
   // and the top's input register.
   localparam int ACCEPT_BLANK_CYCLES = 3;
-  localparam int PUSH_AFTER_CYCLES   = 2;
+  localparam int PUSH_AFTER_CYCLES   = 7;
   localparam int LANE_QUEUE_ENTRIES  = 5;
 
   // ---------------------------------------------------------------------------
