@@ -103,15 +103,18 @@ module nfb_steering
   endfunction
 
   // ---------------------------------------------------------------------------
-  // Bank credit inputs, registered at the spine
+  // Bank credit inputs
   // ---------------------------------------------------------------------------
+  // The returns enter the free counts straight from the banks' output
+  // registers, as the offers enter the grants, because each cycle on the way
+  // holds a credit.
+  assign credit_return = bank_credit_return;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      credit_return <= '0;
-      credit_hold   <= '0;
+      credit_hold <= '0;
     end else begin
-      credit_return <= bank_credit_return;
-      credit_hold   <= bank_credit_hold;
+      credit_hold <= bank_credit_hold;
     end
   end
 
