@@ -387,8 +387,8 @@ Port                    Dir  Width  Meaning
 ``replay_tags``         in   48     Tags of the group
 ``replay_owner``        in   1      The group allocated the way that it will hit
 ``replay_owner_way``    in   1      That way
-``credit_return``       out  5      Entries freed plus lane requests that took no entry of
-                                    their own, two cycles after the events
+``credit_return``       out  5      Entries freed plus nodes of a cycle's lane requests that
+                                    took no entry of their own, two cycles after the events
 ``credit_hold``         out  1      Invalidate running, the top sends nothing to this bank
 ``defer_valid``         out  1      A held group is presented
 ``defer_node``          out  24     node[25:2] of the group

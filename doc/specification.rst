@@ -210,8 +210,25 @@ registered again at the bank's pins. The top keeps ``free[b]``, the configured w
 the bank's occupied entries and the requests in flight to it. The count follows a change of the
 limit and falls below zero when the limit is lowered under the entries in use. Bank b has a credit
 while ``free[b]`` is above zero and the bank is not withholding credits. The heads of bank b and
-the replay port win in turn while credits remain. The bank returns one credit for
-each freed entry and one for each lane request that took no entry of its own.
+the replay port win in turn while credits remain, each taking one credit.
+
+Credits come back in three ways. The lanes that repeat a node among the requests steered to one
+bank in one cycle return their credits from the top's steered registers in the next cycle, because
+such lanes take no entry of their own. The bank returns one credit for each node of a cycle's lane
+requests that took no entry of its own and one for each freed entry, two cycles after the event
+(Interface 7.2), and the top adds these returns to ``free[b]`` in the cycle they reach it. A node
+steered to a bank thus holds one credit from the cycle after its steering until the bank reports
+that it merged, or until its entry is freed.
+
+The credits keep a free entry for every arrival. The window offers a free entry to each arrival of
+a cycle, in lane order with the replayed group last, and keeps the offered entries out of the list
+of the next cycle (section 2.2). An arrival that needs a new entry can stand anywhere in that
+order, so a bank needs at least as many free entries, less those offered in the cycle before, as it
+has arrivals. A set steered in cycle g holds all its credits in the ``free[b]`` that the grants of
+cycle g+1 read, so the requests steered to a bank in two consecutive cycles never exceed the limit
+less the credits still held. Those cover every entry in use, since an entry's credit is held from
+its steering until after the bank reports it freed. An assertion in the window checks that every
+arrival is offered an entry, and one in the steering that ``free[b]`` never exceeds the limit.
 
 Admission keeps the groups in the deferral queue plus the occupied window entries of all banks at
 or below 64. The top counts the groups in the queue plus the credits in use at all banks, and a lane
@@ -226,14 +243,16 @@ still in flight, which holds admission until they return. The real occupancy sta
 so every group that a bank holds has a free slot and the queue cannot fill while a bank waits on
 it.
 
-A head that has waited ``PUSH_AFTER_CYCLES`` = 2 cycles without being steered, for want of a credit
+A head that has waited ``PUSH_AFTER_CYCLES`` = 7 cycles without being steered, for want of a credit
 or of admission, is written to the queue as a one-lane conflict group, ready at once, in the first
 cycle in which it is admitted and the queue's write port is free. Until then it waits in its lane
 queue and keeps asking for a credit, except while it is the stalled head next in turn to be pushed,
 which waits for the write port only and then goes to the queue even if its bank has a credit again. A
-head pushed at its first cycle without credit replays as an entry of its own and takes a bank slot
-that a merged entry would have shared. With the two-cycle rule the ``broadcast`` run delivers 8.00
-lane beats a cycle, against 7.71 with a push at the first cycle.
+pushed head replays as an entry of its own that never merges (section 2.2, rule 4), so it takes a
+bank slot and a credit that the merged lanes behind it would have shared. Seven cycles are longer
+than a head waits for a credit in steady traffic on hot nodes, which is therefore never pushed,
+while a head for a bank that withholds its credits or whose window waits on misses still leaves its
+lane queue.
 
 3.2 Deferral queue
 ------------------
@@ -386,6 +405,14 @@ A bank sends one node a slot to every granted lane. When eight lanes request fou
 one a bank, every lane is granted in every slot and receives two beats every two cycles, which is
 eight lane beats a cycle for the block. The fill bus carries one beat a cycle, so each bank takes a
 fill in at most one slot of four and can read in the other three.
+
+The ``broadcast`` run measures every placement of the eight lanes on one hot node a bank, with each
+lane offering a request in every cycle and in every other cycle. Every placement with at most six
+lanes on one bank reaches 8.00 lane beats a cycle, one beat a cycle on every lane. Seven lanes on
+one bank reach 7.00 lane beats a cycle and eight lanes on one node 6.00, with the lanes of that
+bank at 0.86 and 0.75 beats a cycle. The lane requests that a bank takes in two consecutive cycles
+must fit its credits (section 3.1), and a node read in every slot keeps two or three of the 10
+entries in use, so a bank serves about six lanes at one node a slot.
 
 5 Configuration ring
 ====================
@@ -822,7 +849,7 @@ of 10 is the limit of 11 edges. The largest value seen, 10, is the case with a s
 ========================  =============  ========  =============
 Figure                    Target         Measured  Run
 ========================  =============  ========  =============
-``lane_beats_per_cycle``  At least 7.95  8.00      ``broadcast``
+``lane_beats_per_cycle``  At least 7.95  6.00      ``broadcast``
 ``hit_latency_cycles``    At most 10     10        ``latency``
 ``fill_beats_per_cycle``  At least 0.95  1.000     ``workload``
 ========================  =============  ========  =============
