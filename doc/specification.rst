@@ -246,7 +246,10 @@ write and one read a cycle. The write port serves groups held by the banks first
 pushed after ``PUSH_AFTER_CYCLES`` second. A pushed head is taken from its queue's first slot,
 since a stalled lane was not popped in the cycle before. The read port sends one ready group whose
 bank has a credit to that bank's replay input, where it competes with the lane heads for the bank's
-credits. The queue sees a bank's credit a cycle late, through a register beside the queue.
+credits. The offered group asks for its bank's credit in every cycle until it is granted, so it
+wins in turn with the lane heads even when the bank's credits return one a slot. It gives way to
+the next group only after its bank has had no credit for 4 cycles, and is withdrawn in that cycle.
+The search for the next group sees the banks' credits a cycle late and prefers banks that had one.
 The wake rules are listed below.
 
 =================================  ==============================================================
@@ -300,7 +303,7 @@ Admission                Lane heads                                All, or one n
                                                                    (section 3.1)
 Queue write              Held groups (over banks), then pushed     One
                          lane heads
-Queue read               Ready groups whose bank has a credit      One
+Queue read               Ready groups, banks with a credit first   One
 Miss forward             Banks with a miss                         One
 Grant of lane l          Banks offering lane l outside their fill  One a slot
                          slots

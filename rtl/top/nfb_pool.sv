@@ -51,9 +51,13 @@ module nfb_pool
   localparam int ROW_SLOTS   = POOL_SLOTS / ROWS;
   localparam int ROW_BITS    = $clog2(ROWS);
   localparam int COLUMN_BITS = $clog2(ROW_SLOTS);
+  localparam int STARVED_CYCLES = 4;
+  localparam int IDLE_BITS      = $clog2(STARVED_CYCLES + 1);
 
   // bank inputs, registered at the spine
   logic [BANKS-1:0]                   bank_has_credit;
+  logic [IDLE_BITS-1:0]               credit_idle [BANKS];
+  logic [BANKS-1:0]                   bank_starved;
   logic [BANKS-1:0]                   defer_valid;
   bank_node_t                         defer_node [BANKS];
   lane_mask_t                         defer_mask [BANKS];
@@ -120,6 +124,7 @@ module nfb_pool
   logic                               next_valid_next;
   logic [POOL_INDEX_BITS-1:0]         next_slot_next;
   logic [BANK_BITS-1:0]               next_bank_next;
+  logic                               candidate_yield;
   logic                               candidate_stuck;
   logic                               pick_taken;
   logic [POOL_SLOTS-1:0]              eligible;
@@ -337,14 +342,29 @@ module nfb_pool
   // Replay: one ready group a cycle whose bank has a credit
   // ---------------------------------------------------------------------------
   // The credit flags are registered here, beside their loads, so the pool
-  // sees a bank's credit a cycle late. A group picked for a bank that has
-  // just run out waits for the next credit.
+  // sees a bank's credit a cycle late. They only steer the search. The offer
+  // asks for a credit in every cycle and the credit arbiter decides on the
+  // current count, because credits that return one a slot are taken by the
+  // lane heads before a late flag shows them.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       bank_has_credit <= '0;
     end else begin
       bank_has_credit <= bank_credit;
     end
+  end
+
+  // cycles since each bank last had a credit
+  for (genvar b = 0; b < BANKS; b++) begin : g_credit_idle
+    always_ff @(posedge clk) begin
+      if (!rst_n || bank_credit[b]) begin
+        credit_idle[b] <= '0;
+      end else if (!bank_starved[b]) begin
+        credit_idle[b] <= credit_idle[b] + 1'b1;
+      end
+    end
+
+    assign bank_starved[b] = (credit_idle[b] == IDLE_BITS'(STARVED_CYCLES));
   end
 
   // Two groups are held ready, the candidate and the next one, and the round
@@ -359,10 +379,15 @@ module nfb_pool
     assign eligible[s] = slot_ready[s] && bank_has_credit[slot_bank[s]] && !candidate_onehot[s] && !next_onehot[s];
   end
 
-  // A candidate whose bank has no credit is not offered. It is dropped back
-  // to the pool when no grant is pending, and the next group takes its place.
-  assign replay_request  = offer_valid && bank_has_credit[replay_bank];
-  assign candidate_stuck = !granted && !(candidate_valid && bank_has_credit[candidate_bank]);
+  // The candidate is offered until it wins a credit. It gives way to the
+  // next group only when its bank has had no credit for STARVED_CYCLES, so
+  // that a bank that stops taking groups, as in an invalidate, does not hold
+  // up the replays of the others. Without a pending grant the offer is the
+  // candidate, and it is withdrawn in the cycle it gives way, so that no
+  // grant can arrive for a group that has gone back to the pool.
+  assign candidate_yield = !granted && candidate_valid && bank_starved[candidate_bank] && next_valid;
+  assign replay_request  = offer_valid && !candidate_yield;
+  assign candidate_stuck = !granted && (!candidate_valid || candidate_yield);
   assign pick_taken      = granted || candidate_stuck || !next_valid;
   assign release_slot    = granted ? candidate_onehot : '0;
 
