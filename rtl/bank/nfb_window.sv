@@ -530,10 +530,10 @@ module nfb_window
     group_valid |-> |group_target
   );
 
-  // the top's credits leave a free entry to offer to every arrival
+  // the top's credits leave a free entry to offer to every node and group
   arrival_offered: assert property (
     @(posedge clk) disable iff (!rst_n || !checks_on)
-    $countones(claimed) == $countones({group_valid, lane_valid})
+    $countones(claimed) == $countones({group_valid, lane_first})
   );
 
 `endif

@@ -65,12 +65,13 @@ module nfb_window_match
   // ---------------------------------------------------------------------------
   // Free entry assignment
   // ---------------------------------------------------------------------------
-  // The k-th valid arrival takes the k-th row of avail_order, a registered
-  // list of free entries in index order, so assignment does not wait for the
-  // compare. The list for the next cycle leaves out every entry offered in
-  // this cycle, used or not, and every entry freed at its end. They join the
-  // list a cycle later, which is before a request sent on their credit can
-  // reach the window.
+  // The first lane of each node among the lane arrivals, and then the
+  // replayed group, take the rows of avail_order in turn, a registered list
+  // of free entries in index order. The other lanes of a node need no row,
+  // since they share its entry or merge. The list for the next cycle leaves
+  // out every entry offered in this cycle, used or not, and every entry freed
+  // at its end. They join the list a cycle later, which is before a request
+  // sent on their credit can reach the window.
   logic [ARRIVALS-1:0]                     arrival_valid;
   logic [ARRIVALS-1:0][BANK_NODE_BITS-1:0] arrival_node;
   logic [ARRIVALS-1:0][ORDER_BITS-1:0]     arrival_rank;
@@ -79,7 +80,7 @@ module nfb_window_match
   logic [ENTRIES-1:0]                      avail_next;
   logic [ARRIVALS-1:0][ENTRIES-1:0]        order_next;
 
-  assign arrival_valid = {group_valid, lane_valid};
+  assign arrival_valid = {group_valid, lane_first};
   assign arrival_node  = {group_node, lane_node};
 
   always_comb begin
@@ -102,7 +103,7 @@ module nfb_window_match
     end
   end
 
-  // The first rows of the list, one for each valid arrival, are offered.
+  // The first rows of the list, one for each node and the group, are offered.
   logic [ARRIVALS-1:0] arrival_count;
 
   always_comb begin
@@ -226,6 +227,13 @@ module nfb_window_match
     end
   end
 
+  // first lane of each node among the lane arrivals
+  always_comb begin
+    for (int lane = 0; lane < LANES; lane++) begin
+      lane_first[lane] = lane_valid[lane] && !(|(same_node[lane] & lane_valid));
+    end
+  end
+
   // ---------------------------------------------------------------------------
   // Sharing of new entries
   // ---------------------------------------------------------------------------
@@ -257,16 +265,29 @@ module nfb_window_match
   // ---------------------------------------------------------------------------
   // Targets and allocations
   // ---------------------------------------------------------------------------
+  // The lanes of a node that need a new entry take the row of the node's first
+  // lane, whether or not that lane merged.
+  logic [LANES-1:0][ENTRIES-1:0] node_entry;
+
+  always_comb begin
+    for (int lane = 0; lane < LANES; lane++) begin
+      node_entry[lane] = '0;
+      for (int other = 0; other <= lane; other++) begin
+        if (lane_first[other] && ((other == lane) || same_node[lane][other])) begin
+          node_entry[lane] = node_entry[lane] | preassigned[other];
+        end
+      end
+    end
+  end
+
   always_comb begin
     for (int lane = 0; lane < LANES; lane++) begin
       lane_target[lane] = merge_target[lane];
       if (joins_group[lane]) begin
         lane_target[lane] = lane_target[lane] | preassigned[GROUP];
       end
-      for (int other = 0; other <= lane; other++) begin
-        if (owns[lane] && leader_of[lane][other]) begin
-          lane_target[lane] = lane_target[lane] | preassigned[other];
-        end
+      if (owns[lane]) begin
+        lane_target[lane] = lane_target[lane] | node_entry[lane];
       end
     end
   end
@@ -277,7 +298,7 @@ module nfb_window_match
     allocate = group_target;
     for (int lane = 0; lane < LANES; lane++) begin
       if (leads[lane]) begin
-        allocate = allocate | preassigned[lane];
+        allocate = allocate | node_entry[lane];
       end
     end
   end
@@ -294,12 +315,5 @@ module nfb_window_match
   end
 
   assign lane_shared = lane_valid & ~leads;
-
-  // first lane of each node among the lane arrivals
-  always_comb begin
-    for (int lane = 0; lane < LANES; lane++) begin
-      lane_first[lane] = lane_valid[lane] && !(|(same_node[lane] & lane_valid));
-    end
-  end
 
 endmodule

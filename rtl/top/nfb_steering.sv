@@ -81,6 +81,13 @@ module nfb_steering
   logic [LANES-1:0]              steered_same [LANES];
   logic [LANES-1:0]              steered_repeat [BANKS];
   logic [CREDIT_BITS-1:0]        repeat_return [BANKS];
+  logic [LANES-1:0]              head_kept;
+  logic [LANES-1:0]              ride_open;
+  logic [LANES-1:0]              ride_on [LANES];
+  logic [LANES-1:0]              rider;
+  logic [LANES-1:0]              rider_grant [BANKS];
+  logic [LANES-1:0]              rider_win;
+  logic [LANES-1:0]              rode;
 
   // first lane of `candidates` after `turn`, cyclic, or `turn` when none is
   function automatic logic [LANES-1:0] next_turn(input logic [LANES-1:0] candidates,
@@ -230,11 +237,41 @@ module nfb_steering
   end
 
   // ---------------------------------------------------------------------------
+  // Heads that share a credit
+  // ---------------------------------------------------------------------------
+  // A head that was not popped in the last cycle still holds the node that
+  // the steered registers loaded, so the node compares of those registers
+  // hold for it. Such a head rides on the lowest such head of its node that
+  // asks for a credit, and is steered with it without a credit of its own,
+  // because the window gives their node one entry at most. The riders are
+  // found from registers and leave the arbiter's requests by one gate.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      head_kept <= '0;
+    end else begin
+      head_kept <= head_valid & ~head_pop;
+    end
+  end
+
+  assign ride_open = head_kept & admit_open & ~push_candidate;
+
+  always_comb begin
+    for (int l = 0; l < LANES; l++) begin
+      for (int m = 0; m < LANES; m++) begin
+        ride_on[l][m] = ride_open[l] && ride_open[m] && steered_same[l][m] &&
+                        (head_bank[l*BANK_BITS +: BANK_BITS] == head_bank[m*BANK_BITS +: BANK_BITS]);
+      end
+      rider[l] = |ride_on[l];
+    end
+  end
+
+  // ---------------------------------------------------------------------------
   // Credit arbitration per bank
   // ---------------------------------------------------------------------------
   for (genvar b = 0; b < BANKS; b++) begin : g_bank
     for (genvar l = 0; l < LANES; l++) begin : g_lane
-      assign bank_request[b][l] = admitted[l] && !push_candidate[l] && (head_bank[l*BANK_BITS +: BANK_BITS] == BANK_BITS'(b));
+      assign bank_request[b][l] = admitted[l] && !push_candidate[l] && !rider[l] &&
+                                  (head_bank[l*BANK_BITS +: BANK_BITS] == BANK_BITS'(b));
     end
     assign bank_request[b][LANES] = replay_request && (replay_bank == BANK_BITS'(b));
 
@@ -297,13 +334,20 @@ module nfb_steering
     assign bank_credit[b] = credit_above[b][0];
   end
 
+  // A rider wins with the head it rides on.
   always_comb begin
     lane_win     = '0;
+    rider_win    = '0;
     replay_grant = 1'b0;
     for (int b = 0; b < BANKS; b++) begin
+      for (int l = 0; l < LANES; l++) begin
+        rider_grant[b][l] = |(ride_on[l] & bank_grant[b][LANES-1:0]);
+      end
       lane_win     = lane_win | bank_grant[b][LANES-1:0];
+      rider_win    = rider_win | rider_grant[b];
       replay_grant = replay_grant | bank_grant[b][LANES];
     end
+    lane_win = lane_win | rider_win;
   end
 
   assign head_pop = lane_win | push_select;
@@ -320,7 +364,7 @@ module nfb_steering
       entered  <= '0;
       returned <= '0;
     end else begin
-      entered  <= head_pop;
+      entered  <= head_pop & ~rider_win;
       returned <= returned_total;
     end
   end
@@ -352,10 +396,12 @@ module nfb_steering
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       steer_valid <= '0;
+      rode        <= '0;
     end else begin
       for (int b = 0; b < BANKS; b++) begin
-        steer_valid[b*LANES +: LANES] <= bank_grant[b][LANES-1:0];
+        steer_valid[b*LANES +: LANES] <= bank_grant[b][LANES-1:0] | rider_grant[b];
       end
+      rode <= rider_win;
     end
   end
 
@@ -373,9 +419,8 @@ module nfb_steering
   // Early return for repeated nodes
   // ---------------------------------------------------------------------------
   // Lanes steered to one bank for one node in one cycle take one entry at
-  // most, so the repeats of the node give their credits back in the next
-  // cycle. They hold them until then because the window offers an entry to
-  // every arrival and keeps the offered entries out of its next list.
+  // most, so the repeats of the node that took a credit of their own give it
+  // back in the next cycle, when the steered registers show them.
   always_comb begin
     for (int l = 0; l < LANES; l++) begin
       for (int m = 0; m < LANES; m++) begin
@@ -389,7 +434,8 @@ module nfb_steering
     always_comb begin
       repeat_return[b] = '0;
       for (int l = 0; l < LANES; l++) begin
-        steered_repeat[b][l] = steer_valid[b*LANES + l] && (|(steered_same[l] & steer_valid[b*LANES +: LANES]));
+        steered_repeat[b][l] = steer_valid[b*LANES + l] && !rode[l] &&
+                               (|(steered_same[l] & steer_valid[b*LANES +: LANES]));
         repeat_return[b] = repeat_return[b] + CREDIT_BITS'(steered_repeat[b][l]);
       end
     end
