@@ -104,9 +104,10 @@ other arrivals, and every arrival is merged or allocated in that cycle under the
 An entry that the age arbiter issues at the end of a cycle is still waiting in that cycle, so a
 lane request compared then merges into it and is served by its read.
 
-Free entries are assigned from the arrivals' valid bits in parallel with the compare, so the merge
-fits in one cycle. Allocation is bounded by credits (section 3.1), so every arrival finds a free
-entry.
+Free entries are assigned from a registered list, one to the first lane request of each node and
+one to the replayed group, so that the merge fits in one cycle. The other requests of a node that
+need a new entry take the entry of its first request. Allocation is bounded by credits (section
+3.1), so every node and group finds a free entry.
 
 2.3 Issue and lookup
 --------------------
@@ -209,32 +210,38 @@ bank has a credit. The steered request is registered at the top, crosses the spi
 registered again at the bank's pins. The top keeps ``free[b]``, the configured window limit less
 the bank's occupied entries and the requests in flight to it. The count follows a change of the
 limit and falls below zero when the limit is lowered under the entries in use. Bank b has a credit
-while ``free[b]`` is above zero and the bank is not withholding credits. The heads of bank b and
-the replay port win in turn while credits remain, each taking one credit.
+while ``free[b]`` is above zero and the bank is not withholding credits. A head that was not
+popped in the previous cycle still holds the node that the steered registers loaded, and rides on
+the lowest such head of the same node and bank that asks for a credit. A rider asks for no credit
+and is steered in the cycle in which that head wins. The other heads of bank b and the replay port
+win in turn while credits remain, each taking one credit.
 
-Credits come back in three ways. The lanes that repeat a node among the requests steered to one
-bank in one cycle return their credits from the top's steered registers in the next cycle, because
-such lanes take no entry of their own. The bank returns one credit for each node of a cycle's lane
+Credits come back in three ways. The lanes that took a credit and repeat a node among the requests
+steered to one bank in one cycle return their credits from the top's steered registers in the next
+cycle, because such lanes take no entry of their own. The bank returns one credit for each node of a cycle's lane
 requests that took no entry of its own and one for each freed entry, two cycles after the event
 (Interface 7.2), and the top adds these returns to ``free[b]`` in the cycle they reach it. A node
 steered to a bank thus holds one credit from the cycle after its steering until the bank reports
 that it merged, or until its entry is freed.
 
-The credits keep a free entry for every arrival. The window offers a free entry to each arrival of
-a cycle, in lane order with the replayed group last, and keeps the offered entries out of the list
-of the next cycle (section 2.2). An arrival that needs a new entry can stand anywhere in that
-order, so a bank needs at least as many free entries, less those offered in the cycle before, as it
-has arrivals. A set steered in cycle g holds all its credits in the ``free[b]`` that the grants of
-cycle g+1 read, so the requests steered to a bank in two consecutive cycles never exceed the limit
-less the credits still held. Those cover every entry in use, since an entry's credit is held from
-its steering until after the bank reports it freed. An assertion in the window checks that every
-arrival is offered an entry, and one in the steering that ``free[b]`` never exceeds the limit.
+The credits keep a free entry for every node. The window offers a free entry to the first lane
+request of each node among a cycle's lane requests, in lane order, and then to the replayed group,
+and keeps the offered entries out of the list of the next cycle (section 2.2). A bank thus needs
+at least as many free entries, less those offered in the cycle before, as it has nodes and groups
+among its arrivals. Every node and group of a set steered to a bank in cycle g holds a credit,
+since a rider shares a node with the head it rides on, and holds it in the ``free[b]`` that the
+grants of cycle g+1 read. The nodes and groups steered to a bank in two consecutive cycles thus
+never exceed the limit less the credits still held. Those cover every entry in use, since an
+entry's credit is held from its steering until after the bank reports it freed. An assertion in
+the window checks that every node and group is offered an entry, and one in the steering that
+``free[b]`` never exceeds the limit.
 
 Admission keeps the groups in the deferral queue plus the occupied window entries of all banks at
 or below 64. The top counts the groups in the queue plus the credits in use at all banks, and a lane
 request counts at once when it enters the system, a window or the queue. Every head is admitted
 while at least eight places remain beyond the heads that may enter in the current cycle, one head a
-cycle is admitted while fewer remain, and none when no place remains. Near the limit the lanes are
+cycle is admitted while fewer remain, and none when no place remains. A rider takes no place, as it
+shares the entry or group of another request. Near the limit the lanes are
 admitted in turn, and the turn moves on in the cycle after its lane enters, so a lane may enter twice
 in a row. A replay moves a group
 without changing the count. A group accepted from a bank counts in the queue at once but leaves
@@ -407,12 +414,11 @@ eight lane beats a cycle for the block. The fill bus carries one beat a cycle, s
 fill in at most one slot of four and can read in the other three.
 
 The ``broadcast`` run measures every placement of the eight lanes on one hot node a bank, with each
-lane offering a request in every cycle and in every other cycle. Every placement with at most six
-lanes on one bank reaches 8.00 lane beats a cycle, one beat a cycle on every lane. Seven lanes on
-one bank reach 7.00 lane beats a cycle and eight lanes on one node 6.00, with the lanes of that
-bank at 0.86 and 0.75 beats a cycle. The lane requests that a bank takes in two consecutive cycles
-must fit its credits (section 3.1), and a node read in every slot keeps two or three of the 10
-entries in use, so a bank serves about six lanes at one node a slot.
+lane offering a request in every cycle and in every other cycle. Every placement reaches 8.00 lane
+beats a cycle, one beat a cycle on every lane, in both modes. This includes seven lanes on one bank
+and all eight lanes on one node, where a bank delivers one node every two cycles to every lane in
+its mask. The lanes of one node share one window entry a cycle, and those whose heads waited a
+cycle share one credit (section 3.1).
 
 5 Configuration ring
 ====================
@@ -849,7 +855,7 @@ of 10 is the limit of 11 edges. The largest value seen, 10, is the case with a s
 ========================  =============  ========  =============
 Figure                    Target         Measured  Run
 ========================  =============  ========  =============
-``lane_beats_per_cycle``  At least 7.95  6.00      ``broadcast``
+``lane_beats_per_cycle``  At least 7.95  8.00      ``broadcast``
 ``hit_latency_cycles``    At most 10     10        ``latency``
 ``fill_beats_per_cycle``  At least 0.95  1.000     ``workload``
 ========================  =============  ========  =============
