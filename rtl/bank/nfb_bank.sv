@@ -134,10 +134,12 @@ module nfb_bank
   logic [LANES-1:0]                   lookup_mask;
   logic                               lookup_owner;
   logic                               lookup_owner_way;
+  logic                               lookup_replay;
   logic                               result_read;
   logic                               result_retry;
   logic                               result_defer;
   logic                               result_conflict;
+  logic                               result_ready;
   logic [MISS_INDEX_BITS-1:0]         result_index;
   logic                               result_owner;
   logic                               result_owner_way;
@@ -176,10 +178,12 @@ module nfb_bank
     .lookup_mask      (lookup_mask),
     .lookup_owner     (lookup_owner),
     .lookup_owner_way (lookup_owner_way),
+    .lookup_replay    (lookup_replay),
     .result_read      (result_read),
     .result_retry     (result_retry),
     .result_defer     (result_defer),
     .result_conflict  (result_conflict),
+    .result_ready     (result_ready),
     .result_index     (result_index),
     .result_owner     (result_owner),
     .result_owner_way (result_owner_way),
@@ -234,6 +238,7 @@ module nfb_bank
     .lookup_mask      (lookup_mask),
     .lookup_owner     (lookup_owner),
     .lookup_owner_way (lookup_owner_way),
+    .lookup_replay    (lookup_replay),
     .lookup_node      (lookup_node),
     .tag_ce           (tag_ce),
     .tag_we           (tag_we),
@@ -256,6 +261,7 @@ module nfb_bank
     .result_retry     (result_retry),
     .result_defer     (result_defer),
     .result_conflict  (result_conflict),
+    .result_ready     (result_ready),
     .result_index     (result_index),
     .result_owner     (result_owner),
     .result_owner_way (result_owner_way),

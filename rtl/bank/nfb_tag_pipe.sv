@@ -15,6 +15,7 @@ module nfb_tag_pipe
   input  logic [LANES-1:0]                    lookup_mask,
   input  logic                                lookup_owner,
   input  logic                                lookup_owner_way,
+  input  logic                                lookup_replay,
   output logic [BANK_NODE_BITS-1:0]           lookup_node,
   // tag SRAMs, one per way
   output logic [1:0]                          tag_ce,
@@ -42,6 +43,7 @@ module nfb_tag_pipe
   output logic                                result_retry,
   output logic                                result_defer,
   output logic                                result_conflict,
+  output logic                                result_ready,
   output logic [MISS_INDEX_BITS-1:0]          result_index,
   output logic                                result_owner,
   output logic                                result_owner_way,
@@ -65,6 +67,10 @@ module nfb_tag_pipe
   logic [SETS-1:0][1:0] way_pending;
   logic [SETS-1:0][1:0] way_protect;
   logic [SETS-1:0]      set_lru;
+
+  // Sets whose ways, and a miss table whose entries, conflict groups wait for
+  logic [SETS-1:0]      set_waited;
+  logic                 miss_waited;
 
   // ---------------------------------------------------------------------------
   // Issue register
@@ -100,6 +106,8 @@ module nfb_tag_pipe
   logic [1:0]          way_free;
   logic                victim;
   logic                can_allocate;
+  logic                kept_for_replay;
+  logic                may_allocate;
   logic                owner_keep;
 
   assign lookup_set  = lookup_node[SET_BITS-1:0];
@@ -117,6 +125,13 @@ module nfb_tag_pipe
 
   assign victim       = way_free[lru_now] ? lru_now : !lru_now;
   assign can_allocate = (|way_free) && !miss_full && !invalidating;
+
+  // A freed way of a set with waiting conflict groups, or a freed miss entry
+  // while groups wait for one, is kept for replayed lookups. A lane lookup
+  // that would take it leaves as a conflict group ready at once, so it
+  // replays behind the waiting groups and never waits for a later wake.
+  assign kept_for_replay = !lookup_replay && (set_waited[lookup_set] || miss_waited);
+  assign may_allocate    = can_allocate && !kept_for_replay;
   assign owner_keep   = lookup_owner && hit[lookup_owner_way] && protect_now[lookup_owner_way];
 
   // ---------------------------------------------------------------------------
@@ -126,6 +141,10 @@ module nfb_tag_pipe
   logic result_hit;
   logic result_alloc;
   logic result_keep;
+  logic result_replay;
+  logic result_no_way;
+  logic result_way_wait;
+  logic result_full;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -134,6 +153,11 @@ module nfb_tag_pipe
       result_alloc    <= 1'b0;
       result_conflict <= 1'b0;
       result_keep     <= 1'b0;
+      result_ready    <= 1'b0;
+      result_replay   <= 1'b0;
+      result_no_way   <= 1'b0;
+      result_way_wait <= 1'b0;
+      result_full     <= 1'b0;
       result_way      <= 1'b0;
       result_index    <= '0;
       offer_valid     <= 1'b0;
@@ -143,8 +167,13 @@ module nfb_tag_pipe
       if (slot_c0) begin
         result_valid    <= lookup_valid;
         result_hit      <= |hit;
-        result_alloc    <= !(|hit) && !pending_hit && can_allocate;
-        result_conflict <= !(|hit) && !pending_hit && !can_allocate;
+        result_alloc    <= !(|hit) && !pending_hit && may_allocate;
+        result_conflict <= !(|hit) && !pending_hit && !may_allocate;
+        result_ready    <= !(|hit) && !pending_hit && can_allocate && kept_for_replay;
+        result_replay   <= lookup_replay;
+        result_no_way   <= !(|way_free);
+        result_way_wait <= !(|way_free) || (!lookup_replay && set_waited[lookup_set]);
+        result_full     <= miss_full;
         result_keep     <= owner_keep;
         result_way      <= (|hit) ? hit[1] : victim;
         result_index    <= pending_hit ? pending_index : miss_free_index;
@@ -173,7 +202,9 @@ module nfb_tag_pipe
   assign result_retry     = act && result_hit && fill_slot;
   assign result_defer     = act && !result_hit;
   assign result_owner     = result_hit ? result_keep : result_alloc;
-  assign result_owner_way = result_way;
+  // A conflict group carries in its way field whether it waits for a way of
+  // its set, so the top keeps such groups in order.
+  assign result_owner_way = result_conflict ? result_way_wait : result_way;
   assign miss_allocate    = act && result_alloc;
   assign hit_event        = act && result_hit;
 
@@ -200,8 +231,10 @@ module nfb_tag_pipe
   // Way state and LRU updates, c1
   // ---------------------------------------------------------------------------
   logic [SET_BITS-1:0] result_set;
+  logic                conflict_wait;
 
-  assign result_set = result_node[SET_BITS-1:0];
+  assign result_set    = result_node[SET_BITS-1:0];
+  assign conflict_wait = act && !result_hit && result_conflict;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -209,6 +242,8 @@ module nfb_tag_pipe
       way_pending <= '0;
       way_protect <= '0;
       set_lru     <= '0;
+      set_waited  <= '0;
+      miss_waited <= 1'b0;
     end else begin
       for (int set = 0; set < SETS; set++) begin
         for (int way = 0; way < 2; way++) begin
@@ -234,6 +269,18 @@ module nfb_tag_pipe
         if ((hit_event || miss_allocate) && (result_set == set[SET_BITS-1:0])) begin
           set_lru[set] <= !result_way;
         end
+        if (result_set == set[SET_BITS-1:0]) begin
+          if (conflict_wait && result_no_way) begin
+            set_waited[set] <= 1'b1;
+          end else if (miss_allocate && result_replay) begin
+            set_waited[set] <= 1'b0;
+          end
+        end
+      end
+      if (conflict_wait && result_full) begin
+        miss_waited <= 1'b1;
+      end else if (miss_allocate && result_replay) begin
+        miss_waited <= 1'b0;
       end
     end
   end

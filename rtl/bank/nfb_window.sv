@@ -26,10 +26,12 @@ module nfb_window
   output logic [LANES-1:0]                     lookup_mask,
   output logic                                 lookup_owner,
   output logic                                 lookup_owner_way,
+  output logic                                 lookup_replay,
   input  logic                                 result_read,
   input  logic                                 result_retry,
   input  logic                                 result_defer,
   input  logic                                 result_conflict,
+  input  logic                                 result_ready,
   input  logic [MISS_INDEX_BITS-1:0]           result_index,
   input  logic                                 result_owner,
   input  logic                                 result_owner_way,
@@ -76,6 +78,7 @@ module nfb_window
   logic [ENTRIES-1:0][LANES-1:0][REQ_TAG_BITS-1:0]   entry_tags;
   logic [ENTRIES-1:0]                                entry_owner;
   logic [ENTRIES-1:0]                                entry_owner_way;
+  logic [ENTRIES-1:0]                                entry_replay;
   logic [ENTRIES-1:0]                                entry_conflict;
   logic [ENTRIES-1:0][MISS_INDEX_BITS-1:0]           entry_index;
   logic [ENTRIES-1:0]                                entry_woken;
@@ -178,12 +181,14 @@ module nfb_window
     lookup_mask      = '0;
     lookup_owner     = 1'b0;
     lookup_owner_way = 1'b0;
+    lookup_replay    = 1'b0;
     read_tags        = '0;
     for (int e = 0; e < ENTRIES; e++) begin
       if (lookup_entry[e]) begin
         lookup_mask      = lookup_mask | entry_mask[e];
         lookup_owner     = lookup_owner | entry_owner[e];
         lookup_owner_way = lookup_owner_way | entry_owner_way[e];
+        lookup_replay    = lookup_replay | entry_replay[e];
       end
       if (read_entry[e]) begin
         read_tags = read_tags | entry_tags[e];
@@ -244,7 +249,7 @@ module nfb_window
     assign kind_conflict = entering ? result_conflict : entry_conflict[e];
     assign awaited       = entering ? result_index : entry_index[e];
     assign wake_hit      = kind_conflict ? wake_any : (completion && (completion_index == awaited));
-    assign woken_next[e] = (entry_woken[e] && !entering) || wake_hit;
+    assign woken_next[e] = (entry_woken[e] && !entering) || wake_hit || (entering && result_ready);
 
     // state
     always_ff @(posedge clk) begin
@@ -288,6 +293,7 @@ module nfb_window
       if (claimed[e]) begin
         entry_owner[e]     <= group_target[e] && group_owner;
         entry_owner_way[e] <= group_owner_way;
+        entry_replay[e]    <= group_target[e];
       end else if (looked_up) begin
         entry_owner[e]     <= result_owner;
         entry_owner_way[e] <= result_owner_way;
