@@ -24,6 +24,11 @@ module nfb_pool
   input  logic [BANKS*MISS_INDEX_BITS-1:0]    bank_completion_index,
   input  logic [BANKS-1:0]                    bank_wake_conflict,
 
+  // beats sent by the banks
+  input  logic [BANKS-1:0]                    bank_beat_valid,
+  input  logic [BANKS*LANES-1:0]              bank_beat_mask,
+  input  logic [BANKS*LANES*REQ_TAG_BITS-1:0] bank_beat_tags,
+
   // lane heads pushed by steering
   output logic                                push_allowed,
   output logic                                defer_write,
@@ -78,6 +83,28 @@ module nfb_pool
   logic [BANK_BITS-1:0]               slot_bank [POOL_SLOTS];
   miss_index_t                        slot_miss_index [POOL_SLOTS];
   logic [POOL_SLOTS-1:0]              slot_woken;
+  logic [POOL_SLOTS-1:0]              slot_ordered;
+  logic [POOL_INDEX_BITS-1:0]         slot_next [POOL_SLOTS];
+
+  // conflict order of each bank
+  logic [BANKS-1:0]                   order_valid;
+  logic [POOL_INDEX_BITS-1:0]         order_head [BANKS];
+  logic [POOL_INDEX_BITS-1:0]         order_tail [BANKS];
+  logic [POOL_SLOTS-1:0]              head_offered;
+  logic [BANKS-1:0]                   flight;
+  logic [$clog2(LANES)-1:0]           flight_lane [BANKS];
+  req_tag_t                           flight_tag [BANKS];
+  logic [LANES-1:0]                   flight_beat [BANKS];
+  logic [BANKS-1:0]                   flight_start;
+  logic [BANKS-1:0]                   flight_served;
+  logic [BANKS-1:0]                   flight_return;
+  logic [BANKS-1:0]                   order_push;
+  logic [BANKS-1:0]                   order_pop;
+  logic [POOL_SLOTS-1:0]              pop_release;
+  logic                               candidate_ordered;
+  logic [$clog2(LANES)-1:0]           read_lane;
+  logic                               rewrite;
+  logic                               new_ordered;
 
   // write side
   logic [BLANK_BITS-1:0]              blank [BANKS];
@@ -128,6 +155,8 @@ module nfb_pool
   logic                               candidate_stuck;
   logic                               pick_taken;
   logic [POOL_SLOTS-1:0]              eligible;
+  logic [POOL_SLOTS-1:0]              eligible_first;
+  logic [POOL_SLOTS-1:0]              eligible_pick;
   logic [ROWS-1:0]                    row_request;
   logic [ROWS-1:0]                    row_pick;
   logic [ROW_SLOTS-1:0]               column_pick [ROWS];
@@ -237,6 +266,17 @@ module nfb_pool
                                                : (completion_valid[b] && (completion_index[b] == defer_miss_index[b])));
   end
 
+  // A group that holds the request followed for its bank's ordered head is
+  // that head coming back. A conflict group goes back into the head's slot
+  // and keeps its place, and a miss group ends the head's turn.
+  for (genvar b = 0; b < BANKS; b++) begin : g_flight_return
+    assign flight_return[b] = flight[b] && defer_mask[b][flight_lane[b]] &&
+                              (defer_tags[b][flight_lane[b]*REQ_TAG_BITS +: REQ_TAG_BITS] == flight_tag[b]);
+  end
+
+  assign rewrite     = defer_write && (|(defer_pick & flight_return & defer_conflict));
+  assign new_ordered = rewrite || (defer_write && new_conflict && defer_owner_way[defer_bank]);
+
   always_comb begin
     if (defer_write) begin
       new_bank       = defer_bank;
@@ -254,7 +294,8 @@ module nfb_pool
     end
   end
 
-  assign allocate = write_any ? free_onehot : '0;
+  assign allocate = rewrite   ? (POOL_SLOTS'(1) << order_head[defer_bank]) :
+                    write_any ? free_onehot : '0;
 
   always_comb begin
     free_slot = '0;
@@ -277,7 +318,7 @@ module nfb_pool
 
   always_ff @(posedge clk) begin
     if (write_any) begin
-      write_address <= free_slot;
+      write_address <= rewrite ? order_head[defer_bank] : free_slot;
       write_data    <= new_group;
     end
   end
@@ -300,7 +341,7 @@ module nfb_pool
     if (!rst_n) begin
       free_valid  <= 1'b0;
       free_onehot <= '0;
-    end else if (write_any || !free_valid) begin
+    end else if ((write_any && !rewrite) || !free_valid) begin
       free_valid  <= |free_search;
       free_onehot <= free_first;
     end
@@ -321,7 +362,7 @@ module nfb_pool
       end else if (allocate[s]) begin
         slot_valid[s] <= 1'b1;
         slot_ready[s] <= new_ready;
-      end else if (release_slot[s]) begin
+      end else if (release_slot[s] || pop_release[s]) begin
         slot_valid[s] <= 1'b0;
         slot_ready[s] <= 1'b0;
       end else if (slot_valid[s] && slot_woken[s]) begin
@@ -334,6 +375,121 @@ module nfb_pool
         slot_bank[s]       <= new_bank;
         slot_conflict[s]   <= new_conflict;
         slot_miss_index[s] <= new_miss_index;
+        slot_ordered[s]    <= new_ordered;
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Conflict order
+  // ---------------------------------------------------------------------------
+  // The conflict groups that a bank defers for want of a way are kept in a
+  // list per bank in the order they first came, and only the head is replayed. The head keeps its
+  // slot while it is replayed and is followed by the lowest lane of its group
+  // and that lane's tag, which no other open request carries. It leaves the
+  // list when a beat for that request is sent or when the request comes back
+  // in a miss group. Coming back in a conflict group, it is written into its
+  // own slot again, so a bounced replay never loses its place.
+  always_comb begin
+    read_lane = '0;
+    for (int l = LANES - 1; l >= 0; l--) begin
+      if (read_data[BANK_NODE_BITS + l]) begin
+        read_lane = l[$clog2(LANES)-1:0];
+      end
+    end
+  end
+
+  always_comb begin
+    head_offered = '0;
+    for (int b = 0; b < BANKS; b++) begin
+      if (order_valid[b] && !flight[b]) begin
+        head_offered = head_offered | (POOL_SLOTS'(1) << order_head[b]);
+      end
+    end
+  end
+
+  assign candidate_ordered = |(candidate_onehot & slot_ordered);
+
+  for (genvar b = 0; b < BANKS; b++) begin : g_order
+    // beats of the followed request, registered at the spine
+    always_ff @(posedge clk) begin
+      for (int l = 0; l < LANES; l++) begin
+        flight_beat[b][l] <= bank_beat_valid[b] && bank_beat_mask[b*LANES + l] &&
+                             (bank_beat_tags[(b*LANES + l)*REQ_TAG_BITS +: REQ_TAG_BITS] == flight_tag[b]);
+      end
+    end
+
+    assign flight_start[b]  = granted && candidate_ordered && (candidate_bank == BANK_BITS'(b));
+    assign flight_served[b] = flight[b] && flight_beat[b][flight_lane[b]];
+    assign order_push[b]    = new_ordered && !rewrite && (new_bank == BANK_BITS'(b));
+    assign order_pop[b]     = flight_served[b] ||
+                              (defer_write && defer_pick[b] && flight_return[b] && !defer_conflict[b]);
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        flight[b] <= 1'b0;
+      end else if (flight_start[b]) begin
+        flight[b] <= 1'b1;
+      end else if (order_pop[b] || (defer_write && defer_pick[b] && flight_return[b])) begin
+        flight[b] <= 1'b0;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (flight_start[b]) begin
+        flight_lane[b] <= read_lane;
+        flight_tag[b]  <= read_data[BANK_NODE_BITS + LANES + read_lane*REQ_TAG_BITS +: REQ_TAG_BITS];
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        order_valid[b] <= 1'b0;
+        order_head[b]  <= '0;
+        order_tail[b]  <= '0;
+      end else begin
+        if (order_pop[b] && (!order_push[b] || (order_head[b] != order_tail[b]))) begin
+          order_head[b] <= slot_next[order_head[b]];
+        end else if (order_push[b] && (!order_valid[b] || order_pop[b])) begin
+          order_head[b] <= free_slot;
+        end
+        if (order_push[b]) begin
+          order_tail[b] <= free_slot;
+        end
+        if (order_push[b]) begin
+          order_valid[b] <= 1'b1;
+        end else if (order_pop[b] && (order_head[b] == order_tail[b])) begin
+          order_valid[b] <= 1'b0;
+        end
+      end
+    end
+  end
+
+  for (genvar s = 0; s < POOL_SLOTS; s++) begin : g_next
+    logic link;
+
+    always_comb begin
+      link = 1'b0;
+      for (int b = 0; b < BANKS; b++) begin
+        if (order_push[b] && order_valid[b] && (order_tail[b] == POOL_INDEX_BITS'(s)) &&
+            !(order_pop[b] && (order_head[b] == order_tail[b]))) begin
+          link = 1'b1;
+        end
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (link) begin
+        slot_next[s] <= free_slot;
+      end
+    end
+  end
+
+  always_comb begin
+    pop_release = '0;
+    for (int b = 0; b < BANKS; b++) begin
+      if (order_pop[b]) begin
+        pop_release = pop_release | (POOL_SLOTS'(1) << order_head[b]);
       end
     end
   end
@@ -376,8 +532,13 @@ module nfb_pool
   assign next_onehot      = next_valid ? (POOL_SLOTS'(1) << next_slot) : '0;
 
   for (genvar s = 0; s < POOL_SLOTS; s++) begin : g_eligible
-    assign eligible[s] = slot_ready[s] && bank_has_credit[slot_bank[s]] && !candidate_onehot[s] && !next_onehot[s];
+    assign eligible[s] = slot_ready[s] && bank_has_credit[slot_bank[s]] && !candidate_onehot[s] && !next_onehot[s] &&
+                         (!slot_ordered[s] || head_offered[s]);
   end
+
+  // miss groups first, since their reads release protected ways
+  assign eligible_first = eligible & ~slot_conflict;
+  assign eligible_pick  = (|eligible_first) ? eligible_first : eligible;
 
   // The candidate is offered until it wins a credit. It gives way to the
   // next group only when its bank has had no credit for STARVED_CYCLES, so
@@ -389,21 +550,21 @@ module nfb_pool
   assign replay_request  = offer_valid && !candidate_yield;
   assign candidate_stuck = !granted && (!candidate_valid || candidate_yield);
   assign pick_taken      = granted || candidate_stuck || !next_valid;
-  assign release_slot    = granted ? candidate_onehot : '0;
+  assign release_slot    = granted ? (candidate_onehot & ~slot_ordered) : '0;
 
   // The search runs in rows of eight slots, a round robin within each row
   // and one across the rows, to keep it shallow. The row pointer and the
   // winning row's slot pointer move past their winners only when the pick is
   // taken, so no ready group is passed over without bound.
   for (genvar r = 0; r < ROWS; r++) begin : g_row
-    assign row_request[r] = |eligible[r*ROW_SLOTS +: ROW_SLOTS];
+    assign row_request[r] = |eligible_pick[r*ROW_SLOTS +: ROW_SLOTS];
 
     nfb_round_robin #(
       .REQUESTERS (ROW_SLOTS)
     ) u_slot_arbiter (
       .clk     (clk),
       .rst_n   (rst_n),
-      .request (eligible[r*ROW_SLOTS +: ROW_SLOTS]),
+      .request (eligible_pick[r*ROW_SLOTS +: ROW_SLOTS]),
       .advance (pick_taken && row_pick[r]),
       .grant   (column_pick[r])
     );
