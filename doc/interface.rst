@@ -397,7 +397,8 @@ Port                    Dir  Width  Meaning
 ``defer_conflict``      out  1      1 for a conflict group, 0 for a miss group
 ``defer_miss_index``    out  3      Miss awaited by a miss group
 ``defer_owner``         out  1      The group allocated its way
-``defer_owner_way``     out  1      That way
+``defer_owner_way``     out  1      That way. For a conflict group, 1 when it waits for a way of
+                                    its set
 ``defer_woken``         out  1      The awaited event has happened, write the group as ready
 ``defer_accept``        in   1      The top has taken the group
 ``miss_valid``          out  1      A miss is presented

@@ -131,10 +131,19 @@ Node in the miss table         The entry leaves as a deferred group of kind miss
                                miss. No second miss is sent.
 Miss with a free victim,       Victim tag written, ``valid`` cleared, ``fill_pending`` set, miss
 fewer than eight misses        recorded as {node, way} and sent to the top. The entry leaves as a
-outstanding and no             miss group carrying the owner flag and the way.
-invalidate running
+outstanding, no invalidate     miss group carrying the owner flag and the way.
+running and the victim not
+kept for replays
+Miss of a lane request whose   The entry leaves as a conflict group marked woken.
+victim is kept for replays
 Any other miss                 The entry leaves as a deferred group of kind conflict.
 =============================  ===================================================================
+
+A set is waited on from a lookup of it that finds no free way until a replayed lookup allocates
+in it, and the miss table is waited on from a lookup that finds it full until a replayed lookup
+allocates. While either applies to a lookup, a free victim is kept for replays, so only an entry
+that a replayed group allocated may take it. A lane request that would have taken it replays
+from the queue at once, behind the groups that were waiting.
 
 The victim is the LRU way if it is neither pending nor protected, else the other way if it is
 free of both. The set's LRU flop moves on every hit, one whose read a fill cancels included, and on
@@ -167,7 +176,8 @@ group to the top until the top accepts it, and the entry is freed one cycle afte
 reaches the bank's pins. A held group is marked woken when the event it waits for happens in the
 cycle of its tag compare or later. For a miss group that event is the completion of its miss. For a
 conflict group it is any completion, protect release or end of an invalidate in the bank. The top
-writes a woken group to the queue as ready.
+writes a woken group to the queue as ready. A conflict group that found no free way in its set
+carries 1 in its owner way field, and the top keeps such groups in order (section 3.2).
 
 2.6 Invalidate
 --------------
@@ -249,8 +259,19 @@ bank has a credit to that bank's replay input, where it competes with the lane h
 credits. The offered group asks for its bank's credit in every cycle until it is granted, so it
 wins in turn with the lane heads even when the bank's credits return one a slot. It gives way to
 the next group only after its bank has had no credit for 4 cycles, and is withdrawn in that cycle.
-The search for the next group sees the banks' credits a cycle late and prefers banks that had one.
-The wake rules are listed below.
+The search for the next group sees the banks' credits a cycle late and prefers banks that had one,
+and it offers ready miss groups before conflict groups, since their reads release protected ways.
+
+The conflict groups that a bank defers for want of a way of their set are kept in a list for that
+bank, in the order in which they first came, and only the list's head is offered. While replayed
+the head keeps its slot and the top follows the lowest lane of its group with that lane's tag,
+which no other open request carries. A group that the bank defers with that lane and tag is the
+head coming back. As a conflict group it is written into the head's slot and keeps its place, and
+as a miss group it ends the head's turn, as does a beat for that lane and tag on the bank's beat
+bus. Since a free way of a waited set goes to a replayed lookup (section 2.3), a group in the list
+is passed by at most one way allocation of its set for each group ahead of it in the list, and by
+the replays of groups outside the list, pushed lane heads and groups that waited for the miss
+table, that reach the set first. The wake rules are listed below.
 
 =================================  ==============================================================
 Group                              Becomes ready
@@ -303,7 +324,10 @@ Admission                Lane heads                                All, or one n
                                                                    (section 3.1)
 Queue write              Held groups (over banks), then pushed     One
                          lane heads
-Queue read               Ready groups, banks with a credit first   One
+Queue read               Ready groups, banks with a credit first,  One
+                         miss groups before conflict groups, and
+                         of each bank's ordered conflict groups
+                         only the oldest
 Miss forward             Banks with a miss                         One
 Grant of lane l          Banks offering lane l outside their fill  One a slot
                          slots
