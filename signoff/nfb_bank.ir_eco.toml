@@ -104,11 +104,17 @@ to     = ["*ring_running_sync.meta"]
 reason = "the ring reset enters the core side through a two-flop synchronizer, so that the core ignores the ring while it lasts"
 
 # Inside its own domain the ring reset is a synchronous reset, which the SDC
-# times by its ring_clk input delay.
+# times by its ring_clk input delay. The list holds every ring_clk register
+# of the segment and nothing of the core side.
 [[crossing]]
 scheme = "other"
 from   = ["ring_rst_n"]
-reason = "in the ring_clk domain the ring reset is the registered output of the top's ring reset tree, a synchronous reset of the ring segment timed against ring_clk"
+to     = ["u_ring.shift", "u_ring.g_config.staged", "u_ring.g_config.config_hold",
+          "u_ring.g_config.update_pending", "u_ring.g_config.config_req",
+          "u_ring.g_config.u_ack_sync.*", "u_ring.g_config.u_fetch_sync.*",
+          "u_ring.g_status.capture_pending", "u_ring.g_status.capture_req",
+          "u_ring.g_status.u_capture_ack_sync.*"]
+reason = "in the ring_clk domain the ring reset is the registered output of the top's ring reset tree, a synchronous reset of the ring segment's registers timed against ring_clk"
 
 [[crossing]]
 scheme = "qualified"
