@@ -219,6 +219,15 @@ set clock_balance_ps     20
 # and the hierarchy spanned 94.6 ps against 100 ps, while this stage's
 # estimate read them only 22 to 28 ps behind.
 set clock_tap_delay_cells {BUFx12}
+# The trees below the taps are as deep as their groups need, so that small
+# groups near the trunk came early: on top_t26 the tree stage clocked the
+# registers at 409.8 to 526.2 ps at SS, and l1_miss_ready's capture register
+# 122.7 ps before the level's mean arrival, from which the port budgets
+# count. Each group more than clock_pad_ps early is padded by one more
+# clock_pad_cell a round until none is.
+set clock_pad_ps         20
+set clock_pad_cell       BUFx2
+set clock_pad_rounds     10
 
 # -----------------------------------------------------------------------------
 # Routing and fill

@@ -274,6 +274,104 @@ foreach net [concat $tap_nets $group_nets] {
 }
 
 # -----------------------------------------------------------------------------
+# Padding of early register groups
+# -----------------------------------------------------------------------------
+# The trees below the taps differ in depth with their groups' size and
+# spread, and the builder balances nothing between them. Where
+# clock_pad_ps is set, each register group whose registers are clocked on
+# average more than clock_pad_ps before the level's mean, at the slow corner
+# on placement parasitics, is fed through one more clock_pad_cell beside its
+# input in each round, for at most clock_pad_rounds rounds.
+proc group_registers {net} {
+    set registers {}
+    set nets [list $net]
+    while {[llength $nets] > 0} {
+        set net [lindex $nets 0]
+        set nets [lrange $nets 1 end]
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} {
+                continue
+            }
+            set inst [$iterm getInst]
+            if {[dict exists $::register_clock_pins [$inst getId]]} {
+                lappend registers [dict get $::register_clock_pins [$inst getId]]
+            } elseif {[$inst findITerm Y] ne "NULL" && [[$inst findITerm Y] getNet] ne "NULL"} {
+                lappend nets [[$inst findITerm Y] getNet]
+            }
+        }
+    }
+    return $registers
+}
+
+proc mean_arrival {pins} {
+    set total 0.0
+    foreach pin $pins {
+        set total [expr {$total + [get_property $pin arrival_max_rise]}]
+    }
+    return [expr {$total / [llength $pins]}]
+}
+
+set_propagated_clock [all_clocks]
+if {[info exists clock_pad_ps] && $clock_pad_ps ne ""} {
+    set pad_master [[ord::get_db] findMaster [cell_name $clock_pad_cell]]
+    if {$pad_master eq "NULL"} {
+        utl::error FLW 524 "clock_pad_cell: no cell [cell_name $clock_pad_cell]"
+    }
+    set register_clock_pins [dict create]
+    foreach pin [all_registers -edge_triggered -clock_pins] {
+        set inst [sta::sta_to_db_inst [$pin instance]]
+        if {![[$inst getMaster] isBlock] && ![string match ICG* [[$inst getMaster] getName]]} {
+            dict set register_clock_pins [$inst getId] $pin
+        }
+    }
+    set pad_groups {}
+    set level_pins {}
+    foreach sink $group_pins {
+        set iterm [lindex $sink 0]
+        set inst [$iterm getInst]
+        set output [expr {[string match ICG* [[$inst getMaster] getName]] ? [$inst findITerm GCLK] : [$inst findITerm Y]}]
+        set registers [group_registers [$output getNet]]
+        if {[llength $registers] > 0} {
+            lappend pad_groups [list $iterm $registers]
+            lappend level_pins {*}$registers
+        }
+    }
+    set pads 0
+    for {set round 1} {$round <= $clock_pad_rounds} {incr round} {
+        estimate_parasitics -placement
+        set mean [mean_arrival $level_pins]
+        set early {}
+        foreach group $pad_groups {
+            lassign $group iterm registers
+            if {[mean_arrival $registers] < $mean - $clock_pad_ps} {
+                lappend early $iterm
+            }
+        }
+        puts [format "trunk: pad round %d, level mean %.1f ps, %d groups over %.1f ps early" \
+            $round $mean [llength $early] $clock_pad_ps]
+        if {[llength $early] == 0} {
+            break
+        }
+        foreach iterm $early {
+            lassign [$iterm getAvgXY] found x y
+            set pad [odb::dbInst_create $trunk_block $pad_master clkbuf_pad_$pads]
+            set net [odb::dbNet_create $trunk_block clknet_pad_$pads]
+            $net setSigType CLOCK
+            set feed [$iterm getNet]
+            $iterm disconnect
+            [$pad findITerm A] connect $feed
+            [$pad findITerm Y] connect $net
+            $iterm connect $net
+            $pad setSourceType TIMING
+            $pad setLocation [expr {round($x)}] [expr {round($y)}]
+            $pad setPlacementStatus PLACED
+            incr pads
+        }
+    }
+    puts "trunk: $pads pad buffers ahead of early register groups"
+}
+
+# -----------------------------------------------------------------------------
 # Balance against the partitions
 # -----------------------------------------------------------------------------
 # A partition's registers lie behind its clock pin by its own tree, the
@@ -281,7 +379,6 @@ foreach net [concat $tap_nets $group_nets] {
 # middle of that range is set against the mean late arrival at the level's
 # own registers, at the slow corner on placement parasitics.
 
-set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 set arrivals {}
 foreach pin [all_registers -edge_triggered -clock_pins] {
