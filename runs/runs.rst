@@ -84,4 +84,5 @@ bank_r10_groute        none      global route  -7.5      -106.6       7.0       
 bank_r9_ir_eco         00b7a15   IR ECO        -8.3      -22.4        4.4        n/a       0      35,020      ir_eco_1.rst
 top_t25_ir_eco         00b7a15   IR ECO        -59.7     -2,509.0     -6.7       n/a       0      69,793      ir_eco_1.rst
 top_cts26              f64654a   clock tree    -104.2    -1,534.6     8.8        n/a       n/a    69,395      top_route_6.rst
+top_ck5                de66f3c   clock tree    -96.6     -1,190.9     8.8        n/a       n/a    69,531      top_clock_2.rst
 =====================  ========  ============  ========  ===========  =========  ========  =====  ==========  =======================
