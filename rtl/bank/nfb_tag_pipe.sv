@@ -106,9 +106,12 @@ module nfb_tag_pipe
   logic [1:0]          way_free;
   logic                victim;
   logic                can_allocate;
+  logic                listed_replay;
   logic                kept_for_replay;
   logic                may_allocate;
   logic                owner_keep;
+  logic                wait_way;
+  logic                wait_entry;
 
   assign lookup_set  = lookup_node[SET_BITS-1:0];
   assign valid_now   = way_valid[lookup_set];
@@ -127,12 +130,18 @@ module nfb_tag_pipe
   assign can_allocate = (|way_free) && !miss_full && !invalidating;
 
   // A freed way of a set with waiting conflict groups, or a freed miss entry
-  // while groups wait for one, is kept for replayed lookups. A lane lookup
-  // that would take it leaves as a conflict group ready at once, so it
-  // replays behind the waiting groups and never waits for a later wake.
-  assign kept_for_replay = !lookup_replay && (set_waited[lookup_set] || miss_waited);
+  // while groups wait for one, is kept for the replays of listed groups. Any
+  // other lookup that would take it leaves as a listed conflict group ready
+  // at once, so it replays behind the waiting groups and never waits for a
+  // later wake.
+  assign listed_replay   = lookup_replay && !lookup_owner && lookup_owner_way;
+  assign kept_for_replay = !listed_replay && (set_waited[lookup_set] || miss_waited);
   assign may_allocate    = can_allocate && !kept_for_replay;
   assign owner_keep   = lookup_owner && hit[lookup_owner_way] && protect_now[lookup_owner_way];
+
+  // resource a conflict group waits for
+  assign wait_way   = !(|way_free) || (!listed_replay && set_waited[lookup_set]);
+  assign wait_entry = !wait_way && (miss_full || (!listed_replay && miss_waited));
 
   // ---------------------------------------------------------------------------
   // Result and offer registers
@@ -172,11 +181,12 @@ module nfb_tag_pipe
         result_ready    <= !(|hit) && !pending_hit && can_allocate && kept_for_replay;
         result_replay   <= lookup_replay;
         result_no_way   <= !(|way_free);
-        result_way_wait <= !(|way_free) || (!lookup_replay && set_waited[lookup_set]);
+        result_way_wait <= wait_way || wait_entry;
         result_full     <= miss_full;
         result_keep     <= owner_keep;
         result_way      <= (|hit) ? hit[1] : victim;
-        result_index    <= pending_hit ? pending_index : miss_free_index;
+        result_index    <= pending_hit  ? pending_index :
+                           may_allocate ? miss_free_index : MISS_INDEX_BITS'(wait_entry);
       end
       if (slot_c0 && lookup_valid) begin
         offer_mask <= lookup_mask;
@@ -203,7 +213,8 @@ module nfb_tag_pipe
   assign result_defer     = act && !result_hit;
   assign result_owner     = result_hit ? result_keep : result_alloc;
   // A conflict group carries in its way field whether it waits for a way of
-  // its set, so the top keeps such groups in order.
+  // its set or a miss entry, and in its miss index which of the two, so the
+  // top keeps such groups in order.
   assign result_owner_way = result_conflict ? result_way_wait : result_way;
   assign miss_allocate    = act && result_alloc;
   assign hit_event        = act && result_hit;

@@ -58,6 +58,7 @@ module nfb_pool
   localparam int COLUMN_BITS = $clog2(ROW_SLOTS);
   localparam int STARVED_CYCLES = 4;
   localparam int IDLE_BITS      = $clog2(STARVED_CYCLES + 1);
+  localparam int LISTS          = 2 * BANKS;
 
   // bank inputs, registered at the spine
   logic [BANKS-1:0]                   bank_has_credit;
@@ -84,27 +85,34 @@ module nfb_pool
   miss_index_t                        slot_miss_index [POOL_SLOTS];
   logic [POOL_SLOTS-1:0]              slot_woken;
   logic [POOL_SLOTS-1:0]              slot_ordered;
+  logic [POOL_SLOTS-1:0]              slot_entry_wait;
   logic [POOL_INDEX_BITS-1:0]         slot_next [POOL_SLOTS];
 
-  // conflict order of each bank
-  logic [BANKS-1:0]                   order_valid;
-  logic [POOL_INDEX_BITS-1:0]         order_head [BANKS];
-  logic [POOL_INDEX_BITS-1:0]         order_tail [BANKS];
+  // conflict order of each bank, list b for a way and list BANKS + b for a
+  // miss entry
+  logic [LISTS-1:0]                   order_valid;
+  logic [POOL_INDEX_BITS-1:0]         order_head [LISTS];
+  logic [POOL_INDEX_BITS-1:0]         order_tail [LISTS];
   logic [POOL_SLOTS-1:0]              head_offered;
-  logic [BANKS-1:0]                   flight;
-  logic [$clog2(LANES)-1:0]           flight_lane [BANKS];
-  req_tag_t                           flight_tag [BANKS];
-  logic [LANES-1:0]                   flight_beat [BANKS];
-  logic [BANKS-1:0]                   flight_start;
-  logic [BANKS-1:0]                   flight_served;
-  logic [BANKS-1:0]                   flight_return;
-  logic [BANKS-1:0]                   order_push;
-  logic [BANKS-1:0]                   order_pop;
+  logic [LISTS-1:0]                   flight;
+  logic [$clog2(LANES)-1:0]           flight_lane [LISTS];
+  req_tag_t                           flight_tag [LISTS];
+  logic [LANES-1:0]                   flight_beat [LISTS];
+  logic [LISTS-1:0]                   flight_start;
+  logic [LISTS-1:0]                   flight_served;
+  logic [LISTS-1:0]                   flight_return;
+  logic [LISTS-1:0]                   return_conflict;
+  logic [LISTS-1:0]                   rewrite_list;
+  logic [LISTS-1:0]                   order_push;
+  logic [LISTS-1:0]                   order_pop;
   logic [POOL_SLOTS-1:0]              pop_release;
   logic                               candidate_ordered;
+  logic                               candidate_entry_wait;
   logic [$clog2(LANES)-1:0]           read_lane;
   logic                               rewrite;
+  logic [POOL_INDEX_BITS-1:0]         rewrite_slot;
   logic                               new_ordered;
+  logic                               new_entry_wait;
 
   // write side
   logic [BLANK_BITS-1:0]              blank [BANKS];
@@ -266,16 +274,36 @@ module nfb_pool
                                                : (completion_valid[b] && (completion_index[b] == defer_miss_index[b])));
   end
 
-  // A group that holds the request followed for its bank's ordered head is
-  // that head coming back. A conflict group goes back into the head's slot
-  // and keeps its place, and a miss group ends the head's turn.
-  for (genvar b = 0; b < BANKS; b++) begin : g_flight_return
-    assign flight_return[b] = flight[b] && defer_mask[b][flight_lane[b]] &&
-                              (defer_tags[b][flight_lane[b]*REQ_TAG_BITS +: REQ_TAG_BITS] == flight_tag[b]);
+  // A group that holds the request followed for an ordered head is that head
+  // coming back. A conflict group goes back into the head's slot and keeps
+  // its place, and a miss group ends the head's turn. A conflict group that
+  // carries the heads of both lists of its bank, after a merge in the
+  // window, goes back into the way list's head and ends the other's turn.
+  for (genvar q = 0; q < LISTS; q++) begin : g_flight_return
+    localparam int B = q % BANKS;
+
+    assign flight_return[q]   = flight[q] && defer_mask[B][flight_lane[q]] &&
+                                (defer_tags[B][flight_lane[q]*REQ_TAG_BITS +: REQ_TAG_BITS] == flight_tag[q]);
+    assign return_conflict[q] = defer_write && defer_pick[B] && flight_return[q] && defer_conflict[B];
   end
 
-  assign rewrite     = defer_write && (|(defer_pick & flight_return & defer_conflict));
-  assign new_ordered = rewrite || (defer_write && new_conflict && defer_owner_way[defer_bank]);
+  for (genvar b = 0; b < BANKS; b++) begin : g_rewrite_list
+    assign rewrite_list[b]         = return_conflict[b];
+    assign rewrite_list[BANKS + b] = return_conflict[BANKS + b] && !return_conflict[b];
+  end
+
+  always_comb begin
+    rewrite_slot = '0;
+    for (int q = 0; q < LISTS; q++) begin
+      if (rewrite_list[q]) begin
+        rewrite_slot = order_head[q];
+      end
+    end
+  end
+
+  assign rewrite        = |rewrite_list;
+  assign new_ordered    = rewrite || (defer_write && new_conflict && defer_owner_way[defer_bank]);
+  assign new_entry_wait = defer_miss_index[defer_bank][0];
 
   always_comb begin
     if (defer_write) begin
@@ -294,7 +322,7 @@ module nfb_pool
     end
   end
 
-  assign allocate = rewrite   ? (POOL_SLOTS'(1) << order_head[defer_bank]) :
+  assign allocate = rewrite   ? (POOL_SLOTS'(1) << rewrite_slot) :
                     write_any ? free_onehot : '0;
 
   always_comb begin
@@ -318,7 +346,7 @@ module nfb_pool
 
   always_ff @(posedge clk) begin
     if (write_any) begin
-      write_address <= rewrite ? order_head[defer_bank] : free_slot;
+      write_address <= rewrite ? rewrite_slot : free_slot;
       write_data    <= new_group;
     end
   end
@@ -377,19 +405,23 @@ module nfb_pool
         slot_miss_index[s] <= new_miss_index;
         slot_ordered[s]    <= new_ordered;
       end
+      if (allocate[s] && !rewrite) begin
+        slot_entry_wait[s] <= new_entry_wait;
+      end
     end
   end
 
   // ---------------------------------------------------------------------------
   // Conflict order
   // ---------------------------------------------------------------------------
-  // The conflict groups that a bank defers for want of a way are kept in a
-  // list per bank in the order they first came, and only the head is replayed. The head keeps its
-  // slot while it is replayed and is followed by the lowest lane of its group
-  // and that lane's tag, which no other open request carries. It leaves the
-  // list when a beat for that request is sent or when the request comes back
-  // in a miss group. Coming back in a conflict group, it is written into its
-  // own slot again, so a bounced replay never loses its place.
+  // The conflict groups that a bank defers for want of a way, and those it
+  // defers for want of a miss entry, are kept in two lists per bank in the
+  // order they first came, and only the head of each is replayed. The head
+  // keeps its slot while it is replayed and is followed by the lowest lane of
+  // its group and that lane's tag, which no other open request carries. It
+  // leaves the list when a beat for that request is sent or when the request
+  // comes back in a miss group. Coming back in a conflict group, it is written
+  // into its own slot again, so a bounced replay never loses its place.
   always_comb begin
     read_lane = '0;
     for (int l = LANES - 1; l >= 0; l--) begin
@@ -401,65 +433,71 @@ module nfb_pool
 
   always_comb begin
     head_offered = '0;
-    for (int b = 0; b < BANKS; b++) begin
-      if (order_valid[b] && !flight[b]) begin
-        head_offered = head_offered | (POOL_SLOTS'(1) << order_head[b]);
+    for (int q = 0; q < LISTS; q++) begin
+      if (order_valid[q] && !flight[q]) begin
+        head_offered = head_offered | (POOL_SLOTS'(1) << order_head[q]);
       end
     end
   end
 
-  assign candidate_ordered = |(candidate_onehot & slot_ordered);
+  assign candidate_ordered    = |(candidate_onehot & slot_ordered);
+  assign candidate_entry_wait = |(candidate_onehot & slot_entry_wait);
 
-  for (genvar b = 0; b < BANKS; b++) begin : g_order
+  for (genvar q = 0; q < LISTS; q++) begin : g_order
+    localparam int  B     = q % BANKS;
+    localparam bit  ENTRY = (q >= BANKS);
+
     // beats of the followed request, registered at the spine
     always_ff @(posedge clk) begin
       for (int l = 0; l < LANES; l++) begin
-        flight_beat[b][l] <= bank_beat_valid[b] && bank_beat_mask[b*LANES + l] &&
-                             (bank_beat_tags[(b*LANES + l)*REQ_TAG_BITS +: REQ_TAG_BITS] == flight_tag[b]);
+        flight_beat[q][l] <= bank_beat_valid[B] && bank_beat_mask[B*LANES + l] &&
+                             (bank_beat_tags[(B*LANES + l)*REQ_TAG_BITS +: REQ_TAG_BITS] == flight_tag[q]);
       end
     end
 
-    assign flight_start[b]  = granted && candidate_ordered && (candidate_bank == BANK_BITS'(b));
-    assign flight_served[b] = flight[b] && flight_beat[b][flight_lane[b]];
-    assign order_push[b]    = new_ordered && !rewrite && (new_bank == BANK_BITS'(b));
-    assign order_pop[b]     = flight_served[b] ||
-                              (defer_write && defer_pick[b] && flight_return[b] && !defer_conflict[b]);
+    assign flight_start[q]  = granted && candidate_ordered && (candidate_bank == BANK_BITS'(B)) &&
+                              (candidate_entry_wait == ENTRY);
+    assign flight_served[q] = flight[q] && flight_beat[q][flight_lane[q]];
+    assign order_push[q]    = new_ordered && !rewrite && (new_bank == BANK_BITS'(B)) &&
+                              (new_entry_wait == ENTRY);
+    assign order_pop[q]     = flight_served[q] ||
+                              (defer_write && defer_pick[B] && flight_return[q] && !rewrite_list[q]);
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
-        flight[b] <= 1'b0;
-      end else if (flight_start[b]) begin
-        flight[b] <= 1'b1;
-      end else if (order_pop[b] || (defer_write && defer_pick[b] && flight_return[b])) begin
-        flight[b] <= 1'b0;
+        flight[q] <= 1'b0;
+      end else if (flight_start[q]) begin
+        flight[q] <= 1'b1;
+      end else if (order_pop[q] || (defer_write && defer_pick[B] && flight_return[q])) begin
+        flight[q] <= 1'b0;
       end
     end
 
     always_ff @(posedge clk) begin
-      if (flight_start[b]) begin
-        flight_lane[b] <= read_lane;
-        flight_tag[b]  <= read_data[BANK_NODE_BITS + LANES + read_lane*REQ_TAG_BITS +: REQ_TAG_BITS];
+      if (flight_start[q]) begin
+        flight_lane[q] <= read_lane;
+        flight_tag[q]  <= read_data[BANK_NODE_BITS + LANES + read_lane*REQ_TAG_BITS +: REQ_TAG_BITS];
       end
     end
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
-        order_valid[b] <= 1'b0;
-        order_head[b]  <= '0;
-        order_tail[b]  <= '0;
+        order_valid[q] <= 1'b0;
+        order_head[q]  <= '0;
+        order_tail[q]  <= '0;
       end else begin
-        if (order_pop[b] && (!order_push[b] || (order_head[b] != order_tail[b]))) begin
-          order_head[b] <= slot_next[order_head[b]];
-        end else if (order_push[b] && (!order_valid[b] || order_pop[b])) begin
-          order_head[b] <= free_slot;
+        if (order_pop[q] && (!order_push[q] || (order_head[q] != order_tail[q]))) begin
+          order_head[q] <= slot_next[order_head[q]];
+        end else if (order_push[q] && (!order_valid[q] || order_pop[q])) begin
+          order_head[q] <= free_slot;
         end
-        if (order_push[b]) begin
-          order_tail[b] <= free_slot;
+        if (order_push[q]) begin
+          order_tail[q] <= free_slot;
         end
-        if (order_push[b]) begin
-          order_valid[b] <= 1'b1;
-        end else if (order_pop[b] && (order_head[b] == order_tail[b])) begin
-          order_valid[b] <= 1'b0;
+        if (order_push[q]) begin
+          order_valid[q] <= 1'b1;
+        end else if (order_pop[q] && (order_head[q] == order_tail[q])) begin
+          order_valid[q] <= 1'b0;
         end
       end
     end
@@ -470,9 +508,9 @@ module nfb_pool
 
     always_comb begin
       link = 1'b0;
-      for (int b = 0; b < BANKS; b++) begin
-        if (order_push[b] && order_valid[b] && (order_tail[b] == POOL_INDEX_BITS'(s)) &&
-            !(order_pop[b] && (order_head[b] == order_tail[b]))) begin
+      for (int q = 0; q < LISTS; q++) begin
+        if (order_push[q] && order_valid[q] && (order_tail[q] == POOL_INDEX_BITS'(s)) &&
+            !(order_pop[q] && (order_head[q] == order_tail[q]))) begin
           link = 1'b1;
         end
       end
@@ -487,9 +525,9 @@ module nfb_pool
 
   always_comb begin
     pop_release = '0;
-    for (int b = 0; b < BANKS; b++) begin
-      if (order_pop[b]) begin
-        pop_release = pop_release | (POOL_SLOTS'(1) << order_head[b]);
+    for (int q = 0; q < LISTS; q++) begin
+      if (order_pop[q]) begin
+        pop_release = pop_release | (POOL_SLOTS'(1) << order_head[q]);
       end
     end
   end
