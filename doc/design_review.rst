@@ -136,20 +136,22 @@ The results of these runs are in the run records.
 3 Weaknesses found and not removed
 ==================================
 
-The weaknesses below were found in the RTL, the bench and the project's own checks. Rows 7, 9,
-10 and 12 have since been removed, and row 8 is a weakness of the bench's check. None loses or duplicates a request.
+The weaknesses below were found in the RTL, the bench and the project's own checks. Rows 1, 2,
+7, 9, 10 and 12 have since been removed, and row 8 is a weakness of the bench's check. None loses
+or duplicates a request.
 
 ===  ======================================  ==========================  ==========================
 No.  Weakness                                How found                   Figure
 ===  ======================================  ==========================  ==========================
 1    Under sustained traffic to one set, a   A directed bench test with  One wait of about 5,600
-     conflict group can be passed over by    sustained traffic to one    cycles. The group was
-     newer requests that allocate the freed  set                         delivered once the traffic
-     way first.                                                          stopped.
+     conflict group can be passed over by    sustained traffic to one    cycles. Removed: conflict
+     newer requests that allocate the freed  set                         groups wait in order
+     way first.                                                          (section 5, fault 3)
 2    Under overload of one bank a request    ``fill_race`` with          Requests open for more
-     can wait several hundred cycles in the  ``PUSH_AFTER_CYCLES`` at 4  than the run's bound of
-     queue, because replays share the        and at 8                    600 cycles at 4 and 8. The
-     bank's credits with the lane heads.                                 run passes at 2.
+     can wait several hundred cycles in the  ``PUSH_AFTER_CYCLES`` at 4  than 600 cycles. Removed:
+     queue, because replays share the        and at 8                    the replay port wins
+     bank's credits with the lane heads.                                 credits in turn (section 5,
+                                                                         fault 5)
 3    The workload run does not reach the     ``workload``                Virus phase 1.000 beats a
      power virus exactly. A slot after a                                 cycle, reads alone; fill
      lookup that missed has no read, and                                 phase 0.633 to 0.646; the
@@ -305,3 +307,47 @@ No.  State of the covering run
      7 h 25 min with them. Keeping more of M2 and M3 free at global route left 18% fewer
      violations after the first routing pass in a trial on ``bank_r8``.
 ===  ==========================================================================================
+
+5 Faults found on legal input
+=============================
+
+Eight faults were found after the first full pass, six of the RTL on legal input and two of the
+sign-off flow and its configuration. Each is listed below with its mend and the run that covers
+it. Each covering bench case was seen to fail on the RTL before its mend. The figures are those of the
+bench at d3a8a2e (``runs/bench_faults_1.rst``).
+
+===  ======================================  ====================================  ==========================
+No.  Fault                                   Mend                                  Covered by
+===  ======================================  ====================================  ==========================
+1    Broadcast rate depended on how the      Credits count nodes, not lane         ``broadcast``, 17
+     lanes fall on the banks: five lanes on  requests. Lane heads for one node     placements in two offer
+     one node gave 4.4 lane beats a cycle,   share one credit, the window takes    modes, 8.000 lane beats a
+     eight lanes on one node 1.9.            one entry a node, and a starved head  cycle at every one
+                                             is pushed after 7 cycles.
+2    A lane that requested three banks in    Each entry keeps the lanes it was     ``fairness``, a lane on
+     turn kept one request unanswered while  denied, and a denied lane is offered  three banks and on two,
+     it went on.                             again only from the oldest entry      longest wait 75 cycles
+                                             denied it.                            against 600
+3    Sustained traffic to one set starved a  A freed way of a waited set is kept   ``miss_fairness``, set
+     request for as long as it lasted.       for listed replays, and conflict      case, longest wait 3,087
+                                             groups that wait for a way are        cycles against 8,200
+                                             replayed in the order they came.
+4    An early fill completed a miss that     A fill matches only a miss that the   ``fill_race``, early fills
+     the L1 had not taken, and a second      L1 has taken. Misses are sent in      dropped and counted, no
+     miss for the node followed.             allocation order and each transfer    second miss
+                                             is reported to its bank.
+5    Groups in the deferral queue were not   The offered group asks for a credit   ``fairness``, lane pairs
+     replayed while lane heads took each     in every cycle and gives way only     on one bank, longest wait
+     returning credit of their bank.         after 4 cycles without one.           39 cycles against 256
+6    With an L1 that took misses slowly,     Misses are sent in allocation order,  ``miss_fairness``,
+     misses of higher index were never       and conflict groups that wait for a   slow-L1 case, longest
+     sent.                                   miss entry are replayed in the order  wait 2,626 cycles against
+                                             they came, in a list of their own.    5,120
+7    ``make signoff`` and ``make handoff``   Both build the IR ECOs and read the   ``make signoff``, not yet
+     left the IR ECO out.                    ECO databases.                        run end to end
+8    Pending rows and a crossing entry       Rows keyed by the item that misses,   The partition's
+     covered more than their reasons.        and the ring reset's entry limited    ``crossings`` check, which
+                                             by ``to``.                            fails with a register
+                                                                                   left out of the list
+===  ======================================  ====================================  ==========================
+

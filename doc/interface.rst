@@ -405,7 +405,7 @@ Port                    Dir  Width  Meaning
 ``replay_mask``         in   8      Lane mask of the group
 ``replay_tags``         in   48     Tags of the group
 ``replay_owner``        in   1      The group allocated the way that it will hit
-``replay_owner_way``    in   1      That way
+``replay_owner_way``    in   1      That way. For a conflict group, 1 when it is listed
 ``credit_return``       out  5      Entries freed plus nodes of a cycle's lane requests that
                                     took no entry of their own, two cycles after the events
 ``credit_hold``         out  1      Invalidate running, the top sends nothing to this bank
@@ -414,10 +414,11 @@ Port                    Dir  Width  Meaning
 ``defer_mask``          out  8      Lane mask of the group
 ``defer_tags``          out  48     Tags of the group
 ``defer_conflict``      out  1      1 for a conflict group, 0 for a miss group
-``defer_miss_index``    out  3      Miss awaited by a miss group
+``defer_miss_index``    out  3      Miss awaited by a miss group. For a conflict group, 1 when it
+                                    waits for a miss entry, else 0
 ``defer_owner``         out  1      The group allocated its way
 ``defer_owner_way``     out  1      That way. For a conflict group, 1 when it waits for a way of
-                                    its set
+                                    its set or for a miss entry
 ``defer_woken``         out  1      The awaited event has happened, write the group as ready
 ``defer_accept``        in   1      The top has taken the group
 ``miss_valid``          out  1      A miss is allocated, high for one cycle

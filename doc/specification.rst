@@ -135,16 +135,17 @@ fewer than eight misses        recorded as {node, way} and sent to the top. The 
 outstanding, no invalidate     miss group carrying the owner flag and the way.
 running and the victim not
 kept for replays
-Miss of a lane request whose   The entry leaves as a conflict group marked woken.
-victim is kept for replays
+Miss of a lookup whose victim  The entry leaves as a listed conflict group marked woken.
+is kept for replays
 Any other miss                 The entry leaves as a deferred group of kind conflict.
 =============================  ===================================================================
 
 A set is waited on from a lookup of it that finds no free way until a replayed lookup allocates
 in it, and the miss table is waited on from a lookup that finds it full until a replayed lookup
-allocates. While either applies to a lookup, a free victim is kept for replays, so only an entry
-that a replayed group allocated may take it. A lane request that would have taken it replays
-from the queue at once, behind the groups that were waiting.
+allocates. While either applies, a free victim is kept for the replays of listed conflict groups
+(section 3.2), so only such a replay may take it. Any other lookup that would have taken it,
+a lane request or a replayed lane head, leaves as a listed conflict group and replays from the
+queue at once, behind the groups that were waiting.
 
 The victim is the LRU way if it is neither pending nor protected, else the other way if it is
 free of both. The set's LRU flop moves on every hit, one whose read a fill cancels included, and on
@@ -178,8 +179,10 @@ group to the top until the top accepts it, and the entry is freed one cycle afte
 reaches the bank's pins. A held group is marked woken when the event it waits for happens in the
 cycle of its tag compare or later. For a miss group that event is the completion of its miss. For a
 conflict group it is any completion, protect release or end of an invalidate in the bank. The top
-writes a woken group to the queue as ready. A conflict group that found no free way in its set
-carries 1 in its owner way field, and the top keeps such groups in order (section 3.2).
+writes a woken group to the queue as ready. A conflict group that waits for a way of its set, or
+for a miss entry with a free way in its set, carries 1 in its owner way field and the resource in
+its miss index field (0 for a way, 1 for a miss entry), and the top keeps such groups in order
+(section 3.2).
 
 2.6 Invalidate
 --------------
@@ -294,16 +297,19 @@ the next group only after its bank has had no credit for 4 cycles, and is withdr
 The search for the next group sees the banks' credits a cycle late and prefers banks that had one,
 and it offers ready miss groups before conflict groups, since their reads release protected ways.
 
-The conflict groups that a bank defers for want of a way of their set are kept in a list for that
-bank, in the order in which they first came, and only the list's head is offered. While replayed
+The conflict groups that a bank defers for want of a way of their set, and those it defers for
+want of a miss entry, are kept in two lists for that bank, in the order in which they first came,
+and only each list's head is offered. A group that waits for a miss entry therefore never waits
+behind one that waits for a way. While replayed
 the head keeps its slot and the top follows the lowest lane of its group with that lane's tag,
 which no other open request carries. A group that the bank defers with that lane and tag is the
 head coming back. As a conflict group it is written into the head's slot and keeps its place, and
 as a miss group it ends the head's turn, as does a beat for that lane and tag on the bank's beat
-bus. Since a free way of a waited set goes to a replayed lookup (section 2.3), a group in the list
-is passed by at most one way allocation of its set for each group ahead of it in the list, and by
-the replays of groups outside the list, pushed lane heads and groups that waited for the miss
-table, that reach the set first. The wake rules are listed below.
+bus. A conflict group that carries the heads of both lists of its bank, after a merge in the
+window, goes back into the way list's head and ends the other head's turn. Since a kept way or
+miss entry goes only to a listed replay (section 2.3), a group in a list is passed by at most one
+allocation of what it waits for for each group ahead of it in that list, and by the listed heads
+of the other list of its bank. The wake rules are listed below.
 
 =================================  ==============================================================
 Group                              Becomes ready
