@@ -2,9 +2,9 @@
 .. bench_faults_1.rst  Bench figures of the request-path mends
 .. ----------------------------------------------------------------------------
 
-=====================================
+=======================================
 Bench figures of the request-path mends
-=====================================
+=======================================
 
 1 Run
 =====
