@@ -53,4 +53,5 @@ In ``fill_race`` the L1 sent fills before their misses were taken, 3, 3, 3
 and 2 to banks 0 to 3. Each was dropped and counted, and no node had two
 outstanding misses. The run accepted and delivered 5,810 requests with
 2,164 misses. The ``workload`` run filled 0.956 beats a cycle in its fill
-phase (limit 0.95).
+phase (limit 0.95), against 1.000 at d3c8c75 before the mends. The cause of
+the drop was not traced.

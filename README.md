@@ -68,9 +68,9 @@ results, with the run and commit of each figure.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Lane beats a cycle, broadcast | at least 7.95 | 8.00 | bench `test=broadcast`, d3c8c75 |
-| Hit latency, uncontended | at most 11 cycles | 10 | bench `test=latency`, d3c8c75 |
-| Fill beats a cycle, workload | at least 0.95 | 1.000 | bench `test=workload`, d3c8c75 |
+| Lane beats a cycle, broadcast, every placement of eight lanes on four nodes | at least 7.95 | 8.00 at each of 17 placements, every lane 1.00 (`runs/bench_faults_1.rst`) | bench `test=broadcast`, d3a8a2e |
+| Hit latency, uncontended | at most 11 cycles | 10 | bench `test=latency`, d3a8a2e |
+| Fill beats a cycle, workload | at least 0.95 | 0.956 | bench `test=workload`, d3a8a2e |
 | Line and branch coverage of the RTL | at least 90% | 100%, 100% (one exclusion) | `make coverage`, d3c8c75 |
 | Bank setup WNS at placement, slow | at least -42 ps | 0.0 ps | `bank_r1_place`, 07a3a70 |
 | Top setup WNS at placement, slow | at least -42 ps | -13.8 ps after scan stitching (functional paths met at detailed placement); frozen RTL -18.6 ps at detailed placement, -58.1 ps after stitching from a scan link load | `top_st17`, d3c8c75; `top_dp18`, `top_st18`, 258aa3a |
