@@ -360,7 +360,7 @@ module nfb_window
         entry_mask[e] <= entry_mask[e] | lane_write;
       end
 
-      if (claimed[e]) begin
+      if (!entry_valid[e]) begin
         entry_owner[e]     <= group_target[e] && group_owner;
         entry_owner_way[e] <= group_owner_way;
         entry_replay[e]    <= group_target[e];
@@ -414,9 +414,11 @@ module nfb_window
       .gated_clk   (tags_clk)
     );
 
+    // Every free slot takes its lane's arriving tag, whether or not the lane
+    // goes to this entry, which keeps the late merge outcome off the tags.
     always_ff @(posedge tags_clk) begin
       for (int lane = 0; lane < LANES; lane++) begin
-        if (lane_write[lane]) begin
+        if (group_lanes[lane] || (lane_valid[lane] && (!entry_valid[e] || !entry_mask[e][lane]))) begin
           tags_store[lane] <= group_lanes[lane] ? group_tags[lane] : lane_tag[lane];
         end
       end

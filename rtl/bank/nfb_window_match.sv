@@ -27,7 +27,7 @@ module nfb_window_match
 );
 
   localparam int ARRIVALS   = LANES + 1;
-  localparam int GROUP      = LANES;
+  localparam int GROUP      = 0;
   localparam int ORDER_BITS = $clog2(ARRIVALS + 1);
 
   // prefix OR of the lower positions, log depth
@@ -65,8 +65,8 @@ module nfb_window_match
   // ---------------------------------------------------------------------------
   // Free entry assignment
   // ---------------------------------------------------------------------------
-  // The first lane of each node among the lane arrivals, and then the
-  // replayed group, take the rows of avail_order in turn, a registered list
+  // The replayed group, and then the first lane of each node among the lane
+  // arrivals, take the rows of avail_order in turn, a registered list
   // of free entries in index order. The other lanes of a node need no row,
   // since they share its entry or merge. The list for the next cycle leaves
   // out every entry offered in this cycle, used or not, and every entry freed
@@ -80,8 +80,9 @@ module nfb_window_match
   logic [ENTRIES-1:0]                      avail_next;
   logic [ARRIVALS-1:0][ENTRIES-1:0]        order_next;
 
-  assign arrival_valid = {group_valid, lane_first};
-  assign arrival_node  = {group_node, lane_node};
+  // The group comes first, so its row is known from registers alone.
+  assign arrival_valid = {lane_first, group_valid};
+  assign arrival_node  = {lane_node, group_node};
 
   always_comb begin
     for (int k = 0; k < ARRIVALS; k++) begin
@@ -274,7 +275,7 @@ module nfb_window_match
       node_entry[lane] = '0;
       for (int other = 0; other <= lane; other++) begin
         if (lane_first[other] && ((other == lane) || same_node[lane][other])) begin
-          node_entry[lane] = node_entry[lane] | preassigned[other];
+          node_entry[lane] = node_entry[lane] | preassigned[other + 1];
         end
       end
     end
