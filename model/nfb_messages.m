@@ -31,6 +31,8 @@ type
 
   queue_index_t   : 0..QUEUE_DEPTH-1;
   queue_count_t   : 0..QUEUE_DEPTH;
+  send_index_t    : 0..MISS_SLOTS-1;
+  send_count_t    : 0..MISS_SLOTS;
   arrival_index_t : 0..WINDOW_ENTRIES-1;
   arrival_count_t : 0..WINDOW_ENTRIES;
   credit_t        : 0..WINDOW_ENTRIES;
@@ -112,6 +114,10 @@ var
   pool           : array [slot_t] of pool_slot_t;
   defer_write    : pool_slot_t;
 
+  -- the top's send queue, whose head is on l1_miss_*
+  send_queue     : array [send_index_t] of node_t;
+  send_count     : send_count_t;
+
   -- spine towards the bank
   arrival        : array [arrival_index_t] of arrival_t;
   arrival_count  : arrival_count_t;
@@ -121,6 +127,10 @@ var
   window         : array [entry_t] of window_entry_t;
   way            : way_t;
   miss_table     : array [miss_t] of miss_entry_t;
+
+  -- misses not yet taken by the L1, in allocation order
+  unsent_order   : array [send_index_t] of miss_t;
+  unsent_count   : send_count_t;
 
   -- L1 and memory
   l1_read        : array [read_t] of l1_read_t;
@@ -195,6 +205,20 @@ begin
   return false;
 end;
 
+function live_miss_for(n : node_t) : boolean;
+begin
+  return exists m : miss_t do
+    miss_table[m].valid & miss_table[m].node = n
+  endexists;
+end;
+
+function read_outstanding_for(n : node_t) : boolean;
+begin
+  return exists r : read_t do
+    l1_read[r].valid & l1_read[r].node = n
+  endexists;
+end;
+
 procedure push_arrival(replay : boolean; g : group_t);
 begin
   assert arrival_count < WINDOW_ENTRIES "arrival without a credit";
@@ -223,6 +247,17 @@ begin
   endfor;
   lane[l].count := lane[l].count - 1;
   undefine lane[l].queue[lane[l].count];
+end;
+
+-- The top takes every presented miss, so the bank's allocation and the
+-- top's queue entry are one step.
+procedure present_miss(m : miss_t);
+begin
+  assert unsent_count < MISS_SLOTS & send_count < MISS_SLOTS "send queue overflow";
+  unsent_order[unsent_count] := m;
+  unsent_count := unsent_count + 1;
+  send_queue[send_count] := miss_table[m].node;
+  send_count := send_count + 1;
 end;
 
 procedure free_entry(e : entry_t);
@@ -336,6 +371,10 @@ begin
   for m : miss_t do
     miss_table[m].valid := false;
   endfor;
+  undefine unsent_order;
+  unsent_count := 0;
+  undefine send_queue;
+  send_count := 0;
 
   -- L1 cancels its outstanding reads and held fill beats for this block
   undefine l1_read;
@@ -577,7 +616,8 @@ ruleset e : entry_t do
     window[e].held := true;
     window[e].woken := false;
 
-    if way_pending_for(n) then
+    if live_miss_for(n) then
+      assert way_pending_for(n) "miss without a pending way";
       window[e].conflict := false;
       for m : miss_t do
         if miss_table[m].valid then
@@ -586,7 +626,6 @@ ruleset e : entry_t do
           endif;
         endif;
       endfor;
-      assert !isundefined(window[e].miss_index) "pending way without a miss";
 
     elsif !way.fill_pending & !way.protect
           & exists m : miss_t do !miss_table[m].valid endexists then
@@ -602,6 +641,7 @@ ruleset e : entry_t do
           miss_table[m].node := n;
           miss_table[m].sent := false;
           window[e].miss_index := m;
+          present_miss(m);
         endif;
       endfor;
 
@@ -615,44 +655,93 @@ endruleset;
 -- L1: miss, fill, completion
 -- =============================================================================
 
-ruleset m : miss_t; r : read_t do
-  rule "miss to L1"
-    miss_table[m].valid & !miss_table[m].sent & !l1_read[r].valid
+-- miss_accept marks the bank's oldest miss not yet taken
+procedure accept_miss();
+var m : miss_t;
+begin
+  assert unsent_count > 0 "miss_accept with no miss waiting";
+  m := unsent_order[0];
+  miss_table[m].sent := true;
+  for i : send_index_t do
+    if i + 1 < unsent_count then
+      unsent_order[i] := unsent_order[i + 1];
+    endif;
+  endfor;
+  unsent_count := unsent_count - 1;
+  undefine unsent_order[unsent_count];
+end;
+
+procedure pop_send_queue();
+begin
+  for i : send_index_t do
+    if i + 1 < send_count then
+      send_queue[i] := send_queue[i + 1];
+    endif;
+  endfor;
+  send_count := send_count - 1;
+  undefine send_queue[send_count];
+end;
+
+-- The transfer and its miss_accept are one step. The bank matches fills
+-- against the miss from the fourth cycle after the transfer edge, and the
+-- fill that answers it reaches the match no earlier.
+ruleset r : read_t do
+  rule "L1 takes the miss on its port"
+    send_count > 0 & !l1_read[r].valid
   ==>
   begin
-    miss_table[m].sent := true;
     l1_read[r].valid := true;
-    l1_read[r].node := miss_table[m].node;
+    l1_read[r].node := send_queue[0];
     l1_read[r].epoch := epoch;
+    pop_send_queue();
+    accept_miss();
   end;
 endruleset;
 
--- The bank matches a fill by node.  A fill with no outstanding miss is dropped.
+-- A fill is matched only against misses that the L1 has taken, and one that
+-- matches none is dropped.
+procedure fill(n : node_t; data_epoch : boolean);
+var matched : boolean;
+begin
+  matched := false;
+  for m : miss_t do
+    if miss_table[m].valid & !matched then
+      if miss_table[m].sent & miss_table[m].node = n then
+        matched := true;
+        assert way.fill_pending & way.node = n "fill for a way not pending";
+        way.valid := true;
+        way.fill_pending := false;
+        way.protect := true;
+        way.epoch := data_epoch;
+        undefine miss_table[m];
+        miss_table[m].valid := false;
+        wake_miss_groups(m);
+        wake_conflict_groups();
+      endif;
+    endif;
+  endfor;
+end;
+
 ruleset r : read_t do
-  rule "fill and completion"
+  rule "fill for an outstanding miss"
     l1_read[r].valid
   ==>
-  var matched : boolean;
   begin
-    matched := false;
-    for m : miss_t do
-      if miss_table[m].valid & !matched then
-        if miss_table[m].node = l1_read[r].node then
-          matched := true;
-          assert way.fill_pending & way.node = l1_read[r].node "fill for a way not pending";
-          way.valid := true;
-          way.fill_pending := false;
-          way.protect := true;
-          way.epoch := l1_read[r].epoch;
-          undefine miss_table[m];
-          miss_table[m].valid := false;
-          wake_miss_groups(m);
-          wake_conflict_groups();
-        endif;
-      endif;
-    endfor;
+    fill(l1_read[r].node, l1_read[r].epoch);
     undefine l1_read[r];
     l1_read[r].valid := false;
+  end;
+endruleset;
+
+-- The L1 may send a fill for any node without an outstanding miss, at any
+-- time, which includes a node whose miss still waits at the top.
+ruleset n : node_t do
+  rule "fill with no outstanding miss"
+    !read_outstanding_for(n)
+  ==>
+  begin
+    cover "fill dropped while its miss waits for the L1" live_miss_for(n);
+    fill(n, epoch);
   end;
 endruleset;
 
@@ -774,6 +863,37 @@ invariant "order: no conflict group sleeps without a pending fill or protect"
    | (defer_write.valid & defer_write.conflict & !defer_write.ready))
   -> (way.fill_pending | way.protect);
 
+-- Misses at the L1
+invariant "misses: no two outstanding misses for one node"
+  forall r : read_t do forall q : read_t do
+    (r != q & l1_read[r].valid & l1_read[q].valid) ->
+      l1_read[r].node != l1_read[q].node
+  endforall endforall;
+
+-- Only a completion frees a miss, so a queued miss that has left the bank's
+-- table was completed before its transfer.
+invariant "misses: completion only for a transferred miss"
+  send_count = unsent_count
+  & forall i : send_index_t do
+      i < send_count ->
+        (miss_table[unsent_order[i]].valid
+         & !miss_table[unsent_order[i]].sent
+         & miss_table[unsent_order[i]].node = send_queue[i])
+    endforall;
+
+invariant "misses: the bank's taken misses are the L1's outstanding reads"
+  (forall m : miss_t do
+     (miss_table[m].valid & miss_table[m].sent) ->
+       read_outstanding_for(miss_table[m].node)
+   endforall)
+  & (forall r : read_t do
+       l1_read[r].valid ->
+         exists m : miss_t do
+           miss_table[m].valid & miss_table[m].sent
+           & miss_table[m].node = l1_read[r].node
+         endexists
+     endforall);
+
 liveness "every request can still be delivered"
   forall l : lane_t do forall t : tag_t do
     !lane[l].outstanding[t]
@@ -794,5 +914,7 @@ cover "one lane in two entries for one node"
   endexists endexists endexists;
 cover "conflict group asleep in pool"
   exists s : slot_t do pool[s].valid & pool[s].conflict & !pool[s].ready endexists;
+cover "miss waiting on the L1 port with its group in the pool"
+  send_count > 0 & exists s : slot_t do pool[s].valid & !pool[s].conflict endexists;
 cover "owner group replayed"
   exists e : entry_t do window[e].valid & !window[e].held & window[e].group.owner endexists;
