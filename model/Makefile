@@ -9,7 +9,7 @@ MODELS  := nfb_messages nfb_bank_pipeline
 RUMUR   := rumur
 CC      := gcc
 CFLAGS  := -std=c11 -O2 -mcx16
-THREADS := 4
+THREADS := 3
 TIMEOUT := 300
 
 .PHONY: all $(MODELS)

@@ -616,8 +616,8 @@ ruleset e : entry_t do
     window[e].held := true;
     window[e].woken := false;
 
+    assert live_miss_for(n) = way_pending_for(n) "miss table and pending way disagree";
     if live_miss_for(n) then
-      assert way_pending_for(n) "miss without a pending way";
       window[e].conflict := false;
       for m : miss_t do
         if miss_table[m].valid then
@@ -914,7 +914,10 @@ cover "one lane in two entries for one node"
   endexists endexists endexists;
 cover "conflict group asleep in pool"
   exists s : slot_t do pool[s].valid & pool[s].conflict & !pool[s].ready endexists;
-cover "miss waiting on the L1 port with its group in the pool"
-  send_count > 0 & exists s : slot_t do pool[s].valid & !pool[s].conflict endexists;
+cover "miss held on the L1 port while its group sleeps in the pool"
+  exists s : slot_t do
+    pool[s].valid & !pool[s].conflict & !pool[s].ready
+    & miss_table[pool[s].miss_index].valid & !miss_table[pool[s].miss_index].sent
+  endexists;
 cover "owner group replayed"
   exists e : entry_t do window[e].valid & !window[e].held & window[e].group.owner endexists;
