@@ -935,9 +935,12 @@ phase. The activity reached is given in the Design Review, section 3.
 
 The miss, fill and deferral rules are checked in Murphi (rumur) by ``make model``, outside CI, with
 one model of the messages and one of the bank pipeline, cycle by cycle, at the smallest size at
-which requests collide. They check ownership, data, order and deadlock. Their sizes, results and
-counterexamples, and what each model leaves out, are given in the Protocol models, sections 1, 4,
-5 and 6, where each counterexample names the bench run that covers it.
+which requests collide. They check ownership, data, order and deadlock. The message model also
+checks that no node has two outstanding misses and that a fill completes only a miss that the L1
+has taken, with an L1 that holds a miss on its port for any time and sends fills at any time.
+Their sizes, results and counterexamples, and what each model leaves out, are given in the
+Protocol models, sections 1, 4, 5 and 6, where each counterexample names the bench run that covers
+it.
 
 11 Sizes
 ========
