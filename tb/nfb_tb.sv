@@ -61,6 +61,7 @@ module nfb_tb;
   localparam int  EARLY_HOLD           = 60;     // cycles the miss stays offered after it
   localparam int  EARLY_LATE_FILL      = 300;    // latency of the taken miss, past the later requests
   localparam int  ROTATION_CYCLES      = 2000;   // one lane alone on nodes of two or three banks
+  localparam real ROTATION_RATE_MIN    = 0.49;   // nodes a cycle for that lane
   localparam int  PAIR_CYCLES          = 1500;   // two lanes streaming to one bank
   localparam int  PAIR_OPEN            = 16;     // requests open a lane in the pairs
   // Two lanes with 16 requests open each, served at the bank's one node a
@@ -2380,6 +2381,7 @@ module nfb_tb;
 
   task automatic stream_rotation(input int lane, input int banks [$], input string what);
     longint delivered;
+    real    rate;
     rotation[lane].delete();
     foreach (banks[i]) begin
       rotation[lane].push_back(hot[banks[i]]);
@@ -2388,8 +2390,12 @@ module nfb_tb;
     u_model.wait_clear();
     traffic_on(8'(1 << lane), TRAFFIC_ROTATION);
     step(ROTATION_CYCLES);
-    $display("%s: lane %0d received %0.3f nodes a cycle", what, lane,
-             real'(u_model.lane_delivered[lane] - delivered) / ROTATION_CYCLES);
+    rate = real'(u_model.lane_delivered[lane] - delivered) / ROTATION_CYCLES;
+    $display("%s: lane %0d received %0.3f nodes a cycle, bar %0.2f", what, lane, rate, ROTATION_RATE_MIN);
+    if (rate < ROTATION_RATE_MIN) begin
+      error($sformatf("%s: lane %0d received %0.3f nodes a cycle, the bar is %0.2f", what, lane, rate,
+                      ROTATION_RATE_MIN));
+    end
     check_wait(what, STARVATION_BOUND);
     drain(5000, what);
   endtask
