@@ -62,6 +62,9 @@ module nfb_tb;
   localparam int  EARLY_LATE_FILL      = 300;    // latency of the taken miss, past the later requests
   localparam int  ROTATION_CYCLES      = 2000;   // one lane alone on nodes of two or three banks
   localparam real ROTATION_RATE_MIN    = 0.49;   // nodes a cycle for that lane
+  localparam int  HELD_RUN             = 7;      // hits of one lane in one bank around a node of another
+  localparam int  HELD_LEAD            = 2;      // hits of the run issued ahead of that node
+  localparam int  HELD_GAP             = 4;      // cycles between beat 0s of the run after that node
   localparam int  PAIR_CYCLES          = 1500;   // two lanes streaming to one bank
   localparam int  PAIR_OPEN            = 16;     // requests open a lane in the pairs
   // Two lanes with 16 requests open each, served at the bank's one node a
@@ -2400,6 +2403,44 @@ module nfb_tb;
     drain(5000, what);
   endtask
 
+  // The other bank's node meets an offer of the run and one of the two banks
+  // is denied the lane. Once that node is in, the run's bank alone offers the
+  // lane, and it offers it again in the slot after the denied request is
+  // granted, so no two beat 0s of the run are more than two slots apart.
+  task automatic held_run(input int lane, input int bank, input int other, inout int worst);
+    int     run_marks [$];
+    int     other_mark;
+    longint other_beat;
+    longint beats [$];
+    string  what;
+    what = $sformatf("lane %0d on bank %0d around a node of bank %0d", lane, bank, other);
+    for (int i = 0; i < HELD_RUN; i++) begin
+      if (i == HELD_LEAD) begin
+        other_mark = issue(lane, hot[other]);
+      end
+      run_marks.push_back(issue(lane, make_node(RESIDENT_TAG, 40 + i, bank)));
+    end
+    drain(2000, what);
+
+    // Run beats after the other node
+    other_beat = beat0_cycle(other_mark);
+    foreach (run_marks[i]) begin
+      if (beat0_cycle(run_marks[i]) > other_beat) begin
+        beats.push_back(beat0_cycle(run_marks[i]));
+      end
+    end
+    beats.sort();
+    for (int i = 1; i < beats.size(); i++) begin
+      if (beats[i] - beats[i - 1] > worst) begin
+        worst = int'(beats[i] - beats[i - 1]);
+      end
+      if (beats[i] - beats[i - 1] > HELD_GAP) begin
+        error($sformatf("%s: beat 0s of the run in cycles %0d and %0d, more than %0d cycles apart", what,
+                        beats[i - 1], beats[i], HELD_GAP));
+      end
+    end
+  endtask
+
   task automatic stream_pair(input int first, input int second, input int bank);
     logic [25:0] nodes [$];
     string       what;
@@ -2425,6 +2466,7 @@ module nfb_tb;
 
   task automatic test_fairness();
     logic [25:0] nodes [$];
+    int          held_worst;
 
     watchdog = 40000;
     set_l1(32, 32, 100);
@@ -2439,6 +2481,23 @@ module nfb_tb;
     // streaming bar of 600 cycles.
     stream_rotation(4, '{0, 1, 2}, "lane 4 alone on banks 0, 1 and 2");
     stream_rotation(1, '{3, 1}, "lane 1 alone on banks 3 and 1");
+
+    // One lane's run of hits in one bank around a node of another
+    nodes.delete();
+    for (int b = 0; b < BANKS; b++) begin
+      for (int i = 0; i < HELD_RUN; i++) begin
+        nodes.push_back(make_node(RESIDENT_TAG, 40 + i, b));
+      end
+    end
+    warm(nodes, "held run warm");
+    held_worst = 0;
+    for (int b = 0; b < BANKS; b++) begin
+      for (int k = 1; k < BANKS; k++) begin
+        held_run((3 * b + k) % LANES, b, (b + k) % BANKS, held_worst);
+      end
+    end
+    $display("held runs: beat 0s of a lane's run in one bank at most %0d cycles apart after a node of another bank, bar %0d",
+             held_worst, HELD_GAP);
 
     // Two lanes stream to one bank, each on four resident nodes of its own
     stream_pair(5, 3, 0);
