@@ -57,6 +57,9 @@ module nfb_tb;
   localparam int  SWEEP_RING_CYCLES    = 8;      // ring cycles covered after a ring update
   localparam int  SWEEP_CAPTURE_STEPS  = 8;      // core resets placed in a status transfer
   localparam int  SWEEP_CAPTURE_STRIDE = 5;      // clk cycles between them
+  localparam int  PENDING_SETS         = 8;      // sets a bank in each round of the pending sweep
+  localparam int  PENDING_REPEAT       = 24;     // cycles from the first requests to the second
+  localparam int  PENDING_FILL_LATENCY = 100;    // well past the second requests' lookups
   localparam int  EARLY_DELAY_MAX      = 10;     // cycles from the miss offer to an early fill
   localparam int  EARLY_HOLD           = 60;     // cycles the miss stays offered after it
   localparam int  EARLY_LATE_FILL      = 300;    // latency of the taken miss, past the later requests
@@ -1636,6 +1639,39 @@ module nfb_tb;
     request_sets(first, 2, "set sweep, first node evicted");
   endtask
 
+  // Each way of every set is allocated while a second request for its node
+  // follows the first. The second lookup finds the way's new tag with the
+  // fill still out, so it must leave as a miss group and send no miss.
+  task automatic pending_sweep();
+    set_l1(PENDING_FILL_LATENCY, PENDING_FILL_LATENCY, 100);
+    for (int pass = 0; pass < 2; pass++) begin
+      for (int first = 0; first < SETS; first += PENDING_SETS) begin
+        logic [25:0] nodes [$];
+        string       what;
+        what = $sformatf("pending sweep %0d, sets %0d to %0d", pass + 1, first, first + PENDING_SETS - 1);
+        for (int b = 0; b < BANKS; b++) begin
+          for (int s = 0; s < PENDING_SETS; s++) begin
+            nodes.push_back(fresh_node(b, first + s));
+          end
+        end
+        foreach (nodes[i]) begin
+          void'(issue(i % LANES, nodes[i]));
+        end
+        step(PENDING_REPEAT);
+        foreach (nodes[i]) begin
+          void'(issue((i + 1) % LANES, nodes[i]));
+        end
+        drain(5000, what);
+        foreach (nodes[i]) begin
+          if (misses_of(nodes[i]) != 1) begin
+            error($sformatf("%s: node %h of bank %0d has had %0d misses, expected 1", what, nodes[i],
+                            bank_of(nodes[i]), misses_of(nodes[i])));
+          end
+        end
+      end
+    end
+  endtask
+
   // A fill for node X arrives while its miss is still offered and not taken.
   // It carries another epoch's data, so a lane that takes it is caught. The
   // L1 then takes the miss and answers it late, after the lane has asked for
@@ -1892,6 +1928,7 @@ module nfb_tb;
     u_model.latency_limit = 0;
 
     early_fills();
+    pending_sweep();
   endtask
 
   // ===========================================================================
