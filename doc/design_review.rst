@@ -201,6 +201,12 @@ No.  Weakness                                How found                   Figure
      branch registers of each reset tree,    path into ``u_bank0``       Removed in synthesis from
      so one flop drove all four partitions'                              8c23914 (five flops a tree
      reset pins.                                                         in a trial synthesis)
+13   Under overload of bank 0 with its       ``fill_race`` with its      One request open for over
+     reads granted in every slot, a miss     sweep of second requests    2,000 cycles at d3a8a2e,
+     request can wait past the run's bound   over every set placed       delivered later. At
+     of 2,000 cycles, depending on the       ahead of that section       e08f218 the same order
+     state the section starts from. The                                  passes. Not part of the
+     cause was not traced.                                               run as committed
 ===  ======================================  ==========================  ==========================
 
 4 Review of the first full pass

@@ -17,11 +17,24 @@ and register description in `doc/interface.rst`, and the run records in
 
 ## Status
 
-The design is **not signed off**. The RTL is frozen at commit 258aa3a: from
+The design is **not signed off**. The RTL was frozen at commit 258aa3a: from
 there on an RTL change needs a reason from a run's report, a review finding
 or a failing test, named in its commit. The block outline is 600 x 240 um,
 with the four partitions frozen at 119.66 x 104.76 um in a row along its
 north edge.
+
+Since the routed passes below, the request path was mended for six faults
+on legal input (Design Review, section 5): credits count nodes, a denied
+lane is offered again from its oldest entry, the replay port wins credits
+in turn, misses go to the L1 in allocation order and fills match only taken
+misses, and conflict groups that wait for a way or a miss entry replay in
+the order they came. The window's write enables were then taken off the
+merge outcome for timing (494f2d2). All twelve bench runs pass at both
+levels (`runs/bench_faults_1.rst`). **No routed layout of the mended RTL
+exists yet.** Its partition pass `bank_r12` (494f2d2,
+`runs/bank_route_6.rst`) reads -9.6 ps at SS and +4.9 ps at FF at the tree
+stage, and its top has not been placed. The routed passes and every figure
+of `signoff/pending` below are of the RTL before the mends.
 
 The partition's ninth pass (`bank_r9`, `runs/bank_route_5.rst`) was built by
 `make` at commit 2a35420, to GDS and its views. Its whole sign-off run
