@@ -85,4 +85,7 @@ bank_r9_ir_eco         00b7a15   IR ECO        -8.3      -22.4        4.4       
 top_t25_ir_eco         00b7a15   IR ECO        -59.7     -2,509.0     -6.7       n/a       0      69,793      ir_eco_1.rst
 top_cts26              f64654a   clock tree    -104.2    -1,534.6     8.8        n/a       n/a    69,395      top_route_6.rst
 top_ck5                de66f3c   clock tree    -96.6     -1,190.9     8.8        n/a       n/a    69,531      top_clock_2.rst
+bank_r11_st            d3a8a2e   stitch        -41.2     -9,973.7     1.6        n/a       n/a    n/a         bank_route_6.rst
+bank_r12_st            494f2d2   stitch        -10.6     -190.1       2.0        n/a       n/a    29,931      bank_route_6.rst
+bank_r12_cts           494f2d2   clock tree    -9.6      -23.1        4.9        n/a       n/a    31,870      bank_route_6.rst
 =====================  ========  ============  ========  ===========  =========  ========  =====  ==========  =======================
