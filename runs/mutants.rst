@@ -91,3 +91,40 @@ only as a beat with an empty mask at the bank's own port, since the top denies
 every lane for that slot), the miss table's empty flag, the invalidate's
 arrival check (redundant with its settle counter), one term of the arrival
 count, a tag SRAM chip enable (reads while idle) and the ring's status hold.
+
+Draw of the mended request path
+===============================
+
+The runs ``fin_top`` and ``fin_bank`` took the RTL and bench of e08f218 with
+``signoff run --only lock,design,bench,mutants``. The top caught 26 of 30 (bar
+26) and 15 of 20 in control (bar 14), the bank 28 of 30 (one more proved
+equivalent) and 16 of 20 in control. Two checks were added for this draw. The
+``fairness`` run now holds a lane's run of hits in one bank around a node of
+another bank, and once that node is delivered the run's beat 0s must come
+within 4 cycles of each other (Specification 3.5). It catches a window that
+holds a lane back one slot too long after a denial. The ``fill_race`` run ends
+with a second request for every set and way while the first one's fill is out,
+and each must leave as a miss group with one miss and the filled data. It
+catches a way that reads as valid during its fill. The survivors are listed
+below with the reason each stays. No proof was run for any of them.
+
+=================================================  ==============================================
+Survivor                                           Reason
+=================================================  ==============================================
+Top: fill slot phase term of ``nfb_fill_write``    Read only in c1, where the term is already 1
+Top: pool SRAM output bit 105                      A group is 82 bits; the bit is unused
+Top: window clock gate test pin                    Held at 0 in the functional mode
+Top: lane port ``accept`` stuck at 1               The tag register is read only with its valid
+Top control: status capture start                  Needs a capture sooner than Interface 6.1 allows
+Top control: tag pipe ``result_hit`` load          Read only in c1
+Top control: grant arbiter slot phase              Offers come only in slot-phase cycles
+Top control: pool list link at head equal tail     The linked slot is freed in the same cycle
+Top control: configuration start                   Needs an update during a core reset
+Bank: window tag clock gate enable stuck at 1      A power-saving enable
+Bank control: invalidate arrival check             Redundant with the invalidate's settle count
+Bank control: tag SRAM chip enable                 Reads while idle, which nothing uses
+Bank control: owner term of a listed replay        Needs an owner replay that misses after an
+                                                   invalidate while its set is waited on
+Bank control: ring status hold                     The acknowledge still arrives through the
+                                                   capture request path after a ring reset
+=================================================  ==============================================

@@ -101,8 +101,8 @@ results, with the run and commit of each figure.
 | Bank IR drop, routed | 0.5% | 0.310% VDD, 0.268% VSS over the virus phase; 0.244% / 0.229% after the IR ECO (estimates) | `bank_r9` sign-off run; `bank_r9_ir_eco` at 00b7a15, `runs/ir_eco_1.rst` |
 | Power over the virus phase | estimate 130 to 170 mW | top 136.9 mW with partitions of 18.06 mW, about 156 mW with the fill path (estimates); `bank_r9` 18.10 mW | `top_t25` with `bank_r8` at 090319b, `runs/top_ir_2.rst`; `bank_r9` sign-off run |
 | Top IR drop on the floorplan grid | 1.9% | 0.60% floorplan, 1.49% VDD and 1.57% VSS on the placed cells (estimate) | `runs/top_ir_1.rst`, placement of `top_dp15` on the grid of this commit |
-| Top mutants caught, all / control | 26 of 30 / 14 of 20 | 26 of 30 / 15 of 20 | `runs/mutants.rst`, b860583 |
-| Bank mutants caught, all / control | 26 of 30 / 14 of 20 | 27 of 30 / 17 of 20 | `bank_r9` sign-off run |
+| Top mutants caught, all / control | 26 of 30 / 14 of 20 | 26 of 30 / 15 of 20 | `fin_top`, `runs/mutants.rst`, e08f218 |
+| Bank mutants caught, all / control | 26 of 30 / 14 of 20 | 28 of 30 / 16 of 20 | `fin_bank`, `runs/mutants.rst`, e08f218 |
 
 ## Build and test
 
