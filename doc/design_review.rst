@@ -320,7 +320,7 @@ No.  State of the covering run
 Eight faults were found after the first full pass, six of the RTL on legal input and two of the
 sign-off flow and its configuration. Each is listed below with its mend and the run that covers
 it. Each covering bench case was seen to fail on the RTL before its mend. The figures are those of the
-bench at d3a8a2e (``runs/bench_faults_1.rst``).
+bench at e08f218 (``runs/bench_faults_1.rst``).
 
 ===  ======================================  ====================================  ==========================
 No.  Fault                                   Mend                                  Covered by
@@ -335,7 +335,7 @@ No.  Fault                                   Mend                               
      it went on.                             again only from the oldest entry      longest wait 75 cycles
                                              denied it.                            against 600
 3    Sustained traffic to one set starved a  A freed way of a waited set is kept   ``miss_fairness``, set
-     request for as long as it lasted.       for listed replays, and conflict      case, longest wait 3,087
+     request for as long as it lasted.       for listed replays, and conflict      case, longest wait 4,639
                                              groups that wait for a way are        cycles against 8,200
                                              replayed in the order they came.
 4    An early fill completed a miss that     A fill matches only a miss that the   ``fill_race``, early fills
@@ -347,7 +347,7 @@ No.  Fault                                   Mend                               
      returning credit of their bank.         after 4 cycles without one.           39 cycles against 256
 6    With an L1 that took misses slowly,     Misses are sent in allocation order,  ``miss_fairness``,
      misses of higher index were never       and conflict groups that wait for a   slow-L1 case, longest
-     sent.                                   miss entry are replayed in the order  wait 2,626 cycles against
+     sent.                                   miss entry are replayed in the order  wait 2,631 cycles against
                                              they came, in a list of their own.    5,120
 7    ``make signoff`` and ``make handoff``   Both build the IR ECOs and read the   ``make signoff``, not yet
      left the IR ECO out.                    ECO databases.                        run end to end

@@ -9,11 +9,11 @@ Bench figures of the request-path mends
 1 Run
 =====
 
-The bench ran all twelve runs of the top level at commit d3a8a2e, through
-``signoff run signoff/nfb_top.toml --only design,bench`` (Verilator 5.046,
-period 0.833 ns). Every run passed, and the runs took 44 s of simulation in
-all. The partition's configuration, which tests the banks through the top,
-passed the same runs.
+The bench ran all twelve runs of the top level at commit e08f218, in the run
+``fin_top`` (``signoff run signoff/nfb_top.toml --only lock,design,bench,mutants``,
+Verilator 5.046, period 0.833 ns). Every run passed, and the runs took 46 s
+of simulation in all. The partition's configuration, which tests the banks
+through the top, passed the same runs (``fin_bank``).
 
 2 Broadcast
 ===========
@@ -37,12 +37,14 @@ Case                                                       Run           Longest
 Lane 4 alone on banks 0, 1 and 2, 0.497 nodes a cycle      fairness      75 cycles    600
 Lane 1 alone on banks 3 and 1, 0.497 nodes a cycle         fairness      48 cycles    600
 Two lanes on one bank, 16 open a lane, each bank in turn   fairness      39 cycles    256
-Eight lanes on one set, 12,000 cycles, 570 delivered       miss_fairness 3,087 cycles 8,200
-Misses of one bank, ``l1_miss_ready`` one cycle in 40      miss_fairness 2,626 cycles 5,120
-Eight lanes streaming hits to a full window, each bank     fill_race     206 cycles   --
+Eight lanes on one set, 12,000 cycles, 575 delivered       miss_fairness 4,639 cycles 8,200
+Misses of one bank, ``l1_miss_ready`` one cycle in 40      miss_fairness 2,631 cycles 5,120
+Eight lanes streaming hits to a full window, each bank     fill_race     205 cycles   --
 =========================================================  ============  ===========  ======
 
-In the slow-L1 case 199 requests were delivered in 8,000 cycles, one in
+In the ``fairness`` run the beat 0s of a lane's run of hits in one bank also
+came at most 4 cycles apart once a node of another bank put in among them
+was delivered (bar 4). In the slow-L1 case 199 requests were delivered in 8,000 cycles, one in
 40 cycles as the L1 allows, so a request behind a backlog of 64 waits about
 2,560 cycles in a fair order.
 
@@ -51,7 +53,7 @@ In the slow-L1 case 199 requests were delivered in 8,000 cycles, one in
 
 In ``fill_race`` the L1 sent fills before their misses were taken, 3, 3, 3
 and 2 to banks 0 to 3. Each was dropped and counted, and no node had two
-outstanding misses. The run accepted and delivered 5,810 requests with
-2,164 misses. The ``workload`` run filled 0.956 beats a cycle in its fill
-phase (limit 0.95), against 1.000 at d3c8c75 before the mends. The cause of
-the drop was not traced.
+outstanding misses. The run accepted and delivered 6,871 requests with
+2,687 misses. The ``workload`` run filled 0.971 beats a cycle in its fill
+phase (limit 0.95), against 1.000 at d3c8c75 before the mends and 0.956 at
+d3a8a2e. The cause of the drop was not traced.

@@ -30,7 +30,7 @@ in turn, misses go to the L1 in allocation order and fills match only taken
 misses, and conflict groups that wait for a way or a miss entry replay in
 the order they came. The window's write enables were then taken off the
 merge outcome for timing (494f2d2). All twelve bench runs pass at both
-levels (`runs/bench_faults_1.rst`). **No routed layout of the mended RTL
+levels at e08f218 (`runs/bench_faults_1.rst`). **No routed layout of the mended RTL
 exists yet.** Its partition pass `bank_r12` (494f2d2,
 `runs/bank_route_6.rst`) reads -9.6 ps at SS and +4.9 ps at FF at the tree
 stage, and its top has not been placed. The routed passes and every figure
@@ -81,9 +81,9 @@ results, with the run and commit of each figure.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Lane beats a cycle, broadcast, every placement of eight lanes on four nodes | at least 7.95 | 8.00 at each of 17 placements, every lane 1.00 (`runs/bench_faults_1.rst`) | bench `test=broadcast`, d3a8a2e |
-| Hit latency, uncontended | at most 11 cycles | 10 | bench `test=latency`, d3a8a2e |
-| Fill beats a cycle, workload | at least 0.95 | 0.956 | bench `test=workload`, d3a8a2e |
+| Lane beats a cycle, broadcast, every placement of eight lanes on four nodes | at least 7.95 | 8.00 at each of 17 placements, every lane 1.00 (`runs/bench_faults_1.rst`) | bench `test=broadcast`, `fin_top`, e08f218 |
+| Hit latency, uncontended | at most 11 cycles | 10 | bench `test=latency`, `fin_top`, e08f218 |
+| Fill beats a cycle, workload | at least 0.95 | 0.971 | bench `test=workload`, `fin_top`, e08f218 |
 | Line and branch coverage of the RTL | at least 90% | 100%, 100% (one exclusion) | `make coverage`, d3c8c75 |
 | Bank setup WNS at placement, slow | at least -42 ps | 0.0 ps | `bank_r1_place`, 07a3a70 |
 | Top setup WNS at placement, slow | at least -42 ps | -13.8 ps after scan stitching (functional paths met at detailed placement); frozen RTL -18.6 ps at detailed placement, -58.1 ps after stitching from a scan link load | `top_st17`, d3c8c75; `top_dp18`, `top_st18`, 258aa3a |
