@@ -84,7 +84,7 @@ results, with the run and commit of each figure.
 | Lane beats a cycle, broadcast, every placement of eight lanes on four nodes | at least 7.95 | 8.00 at each of 17 placements, every lane 1.00 (`runs/bench_faults_1.rst`) | bench `test=broadcast`, `fin_top`, e08f218 |
 | Hit latency, uncontended | at most 11 cycles | 10 | bench `test=latency`, `fin_top`, e08f218 |
 | Fill beats a cycle, workload | at least 0.95 | 0.971 | bench `test=workload`, `fin_top`, e08f218 |
-| Line and branch coverage of the RTL | at least 90% | 100%, 100% (one exclusion) | `make coverage`, d3c8c75 |
+| Line and branch coverage of the RTL | at least 90% | 100%, 100% (one exclusion) | `make coverage`, e08f218 |
 | Bank setup WNS at placement, slow | at least -42 ps | 0.0 ps | `bank_r1_place`, 07a3a70 |
 | Top setup WNS at placement, slow | at least -42 ps | -13.8 ps after scan stitching (functional paths met at detailed placement); frozen RTL -18.6 ps at detailed placement, -58.1 ps after stitching from a scan link load | `top_st17`, d3c8c75; `top_dp18`, `top_st18`, 258aa3a |
 | Bank setup / hold after routing | at least 0 | -8.2 ps / +4.3 ps; ECO trials on its route -4.7 ps / +3.0 ps (`bank_r9_eco1`) and -5.9 ps (`bank_r9_eco2`) | `bank_r9` sign-off run; built at 2a35420, run at 090319b; trials at e59a1f9, `runs/bank_eco_1.rst` |
