@@ -33,7 +33,10 @@ merge outcome for timing (494f2d2). All twelve bench runs pass at both
 levels at e08f218 (`runs/bench_faults_1.rst`). **No routed layout of the mended RTL
 exists yet.** Its partition pass `bank_r12` (494f2d2,
 `runs/bank_route_6.rst`) reads -9.6 ps at SS and +4.9 ps at FF at the tree
-stage, and its top has not been placed. The routed passes and every figure
+stage. Its top (`top_dp27`, `runs/top_place_4.rst`) misses setup at
+detailed placement by 205.7 ps at SS, with 1,225 failing endpoints, most in
+the pool's replay search and the steering's credit counts, against the
+placement target of -42 ps. The routed passes and every figure
 of `signoff/pending` below are of the RTL before the mends.
 
 The partition's ninth pass (`bank_r9`, `runs/bank_route_5.rst`) was built by
@@ -85,8 +88,8 @@ results, with the run and commit of each figure.
 | Hit latency, uncontended | at most 11 cycles | 10 | bench `test=latency`, `fin_top`, e08f218 |
 | Fill beats a cycle, workload | at least 0.95 | 0.971 | bench `test=workload`, `fin_top`, e08f218 |
 | Line and branch coverage of the RTL | at least 90% | 100%, 100% (one exclusion) | `make coverage`, e08f218 |
-| Bank setup WNS at placement, slow | at least -42 ps | 0.0 ps | `bank_r1_place`, 07a3a70 |
-| Top setup WNS at placement, slow | at least -42 ps | -13.8 ps after scan stitching (functional paths met at detailed placement); frozen RTL -18.6 ps at detailed placement, -58.1 ps after stitching from a scan link load | `top_st17`, d3c8c75; `top_dp18`, `top_st18`, 258aa3a |
+| Bank setup WNS at placement, slow | at least -42 ps | -3.7 ps at detailed placement, -10.6 ps after scan stitching | `bank_r12`, 494f2d2, `runs/bank_route_6.rst` |
+| Top setup WNS at placement, slow | at least -42 ps | **-205.7 ps at detailed placement, 1,225 endpoints failing, after the request-path mends** (`top_dp27`, 494f2d2, `runs/top_place_4.rst`); before them -13.8 ps after scan stitching (functional paths met at detailed placement); frozen RTL -18.6 ps at detailed placement, -58.1 ps after stitching from a scan link load | `top_st17`, d3c8c75; `top_dp18`, `top_st18`, 258aa3a |
 | Bank setup / hold after routing | at least 0 | -8.2 ps / +4.3 ps; ECO trials on its route -4.7 ps / +3.0 ps (`bank_r9_eco1`) and -5.9 ps (`bank_r9_eco2`) | `bank_r9` sign-off run; built at 2a35420, run at 090319b; trials at e59a1f9, `runs/bank_eco_1.rst` |
 | Bank clock pin slew, TT | at most 60 ps | 32.3 ps | `bank_r9` sign-off run |
 | Top setup / hold after routing | at least 0 | -59.5 ps / -7.2 ps | `top_t25` sign-off run; stages to route cc53bff, ECO and fill 5bb7f15 |
