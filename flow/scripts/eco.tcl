@@ -2,56 +2,15 @@
 # eco.tcl  Setup and hold repair on the routed level
 # -----------------------------------------------------------------------------
 source [file dirname [info script]]/session.tcl
+source [file dirname [info script]]/extracted_parasitics.tcl
 
 open_stage route
 read_constraints 1
-
 set block [ord::get_db_block]
-set reroute_nets {}
-foreach name $eco_reroute_nets {
-    set net [$block findNet $name]
-    if {$net eq "NULL"} {
-        utl::error FLW 800 "eco_reroute_nets: no net $name"
-    }
-    lappend reroute_nets $net
-}
 
 # -----------------------------------------------------------------------------
 # Parasitics from the routed wires
 # -----------------------------------------------------------------------------
-# Extraction rewrites every wire in path order and drops the router's patch
-# rectangles, which leaves area and spacing errors in the layout. Each wire is
-# therefore copied into its net's global wire first and put back afterwards.
-# The kit's extraction rules have one corner, which serves both.
-proc read_extracted_parasitics {name} {
-    set block [ord::get_db_block]
-
-    # Wire copies
-    foreach net [$block getNets] {
-        set wire [$net getWire]
-        if {$wire ne "NULL"} {
-            [odb::dbWire_create $net 1] append $wire
-        }
-    }
-
-    # Extraction
-    extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules
-    write_spef $::out_dir/$name.spef
-    foreach corner {slow fast} {
-        read_spef -corner $corner $::out_dir/$name.spef
-    }
-
-    # Wires back
-    foreach net [$block getNets] {
-        set copy [$net getGlobalWire]
-        if {$copy ne "NULL"} {
-            odb::dbWire_destroy [$net getWire]
-            [odb::dbWire_create $net] append $copy
-            odb::dbWire_destroy $copy
-        }
-    }
-}
-
 define_process_corner -ext_model_index 0 X
 read_extracted_parasitics route
 report_timing_summary eco_before
@@ -189,38 +148,24 @@ if {$violations > 0} {
 global_connect
 
 # -----------------------------------------------------------------------------
-# Incremental routing
+# Wires for the routing sessions
 # -----------------------------------------------------------------------------
-# Nets with unchanged pins keep their wires; nets with changed pins are
-# routed again. A net named under eco_reroute_nets is routed again from its
-# guides in every run: a new router session can stop with DRT-1231 on a pin
-# of a net that no repair touched, and a second run in the same session
-# keeps the first one's partial wiring as shorts.
+# Nets with unchanged pins keep their wires; nets with changed pins lose
+# theirs and are routed again from their guides by eco_route.tcl, in a
+# session of its own for each attempt.
 set changed_nets {}
 dict for {name terms} [net_pins] {
     if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne $terms} {
         lappend changed_nets $name
     }
 }
-foreach net $reroute_nets {
-    lappend changed_nets [$net getName]
-}
-puts "eco: [llength $changed_nets] nets to route again"
-
-# Where no net changed and none is named for rerouting, the wires stand as
-# routed and the router is not started: a new router session goes over the
-# whole level again even then (bank_r7: 19 minutes, the same passes and
-# counts with 521 nets removed or none).
-set skip_routing [expr {[llength $changed_nets] == 0}]
-if {$skip_routing} {
-    puts "eco: no net to route again, detailed routing skipped"
-}
+puts "eco: [llength $changed_nets] nets with changed pins"
 
 # The incremental route may report overflow in a few cells around the
 # repaired and moved cells (GRT-0116 on top_t21's ECO, which routed 965
-# nets); the detailed router below has the last word, and the stage stops on
-# any violation it leaves.
-if {!$skip_routing} {
+# nets); the detailed router has the last word, and the stage stops on any
+# violation it leaves.
+if {[llength $changed_nets] > 0} {
     global_route -end_incremental -allow_congestion -verbose \
         -congestion_report_file $reports_dir/eco.congestion.rpt
 }
@@ -251,42 +196,4 @@ foreach net [$block getNets] {
     }
 }
 puts "eco: $restored wires put back on nets with unchanged pins"
-
-if {!$skip_routing} {
-    utl::teeStringBegin
-    set failed [catch {
-        detailed_route \
-            -output_drc $reports_dir/eco.drc.rpt \
-            -output_maze $out_dir/eco.maze.log \
-            -droute_end_iter $route_end_iteration \
-            -drc_report_iter_step 10 \
-            -verbose 1
-    } message]
-    set log [utl::teeStringEnd]
-    if {$failed} {
-        if {[regexp {Pin (\S+) does not have access point} $log -> pin]} {
-            set net [[$block findITerm $pin] getNet]
-            utl::error FLW 802 "detailed routing stopped at $pin: add [$net getName] to eco_reroute_nets"
-        }
-        utl::error FLW 803 "detailed routing failed: $message"
-    }
-
-    set violations [detailed_route_num_drvs]
-    if {$violations > 0} {
-        utl::error FLW 804 "$violations detailed routing violations"
-    }
-}
-if {![design_is_routed]} {
-    utl::error FLW 805 "unrouted nets after detailed routing"
-}
-
-# -----------------------------------------------------------------------------
-# Timing on the new wires
-# -----------------------------------------------------------------------------
-read_extracted_parasitics eco
-report_timing_summary eco
-report_cells eco
-utl::redirectFileBegin $reports_dir/eco.checks.txt
-report_check_types -max_slew -max_capacitance -max_fanout -violators
-utl::redirectFileEnd
-save_stage eco
+save_stage eco_repair

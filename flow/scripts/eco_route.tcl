@@ -1,0 +1,104 @@
+# -----------------------------------------------------------------------------
+# eco_route.tcl  Detailed routing and timing after the ECO's repair
+# -----------------------------------------------------------------------------
+source [file dirname [info script]]/session.tcl
+source [file dirname [info script]]/extracted_parasitics.tcl
+
+open_stage eco_repair
+read_constraints 1
+set block [ord::get_db_block]
+set attempt $::env(ECO_ATTEMPT)
+
+# -----------------------------------------------------------------------------
+# Nets routed again from their guides
+# -----------------------------------------------------------------------------
+# A new router session can stop with DRT-1231 on a pin of a net that no
+# repair touched, where the net's kept wire ends on a pin shape that crosses
+# a gcell edge and every access point of the pin lies on the other side. A
+# second run in the same session keeps the first one's partial wiring as
+# shorts, so each attempt is a session of its own. The nets of eco_reroute_nets
+# and those that stopped earlier attempts of this stage lose their wires here.
+set added_file $reports_dir/eco.added_nets.txt
+set names $eco_reroute_nets
+set handle [open $added_file r]
+foreach line [split [read $handle] \n] {
+    if {$line ne "" && ![string match #* $line]} {
+        lappend names [lindex $line 1]
+    }
+}
+close $handle
+
+set rerouted 0
+foreach name $names {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+        utl::error FLW 800 "eco_reroute_nets: no net $name"
+    }
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+        incr rerouted
+    }
+}
+puts "eco: attempt $attempt, $rerouted named or added nets to route again from their guides"
+
+# Where every net keeps its wire, the router is not started: a new router
+# session goes over the whole level again even then (bank_r7: 19 minutes,
+# the same passes and counts with 521 nets removed or none).
+set skip_routing [expr {[design_is_routed] && $rerouted == 0}]
+if {$skip_routing} {
+    puts "eco: no net to route again, detailed routing skipped"
+}
+
+# -----------------------------------------------------------------------------
+# Detailed routing
+# -----------------------------------------------------------------------------
+# A stop at a pin goes into the added nets with this attempt's number, and
+# the stage's next attempt routes that net again. A net that stops the router
+# once more after losing its wire fails the stage.
+if {!$skip_routing} {
+    utl::teeStringBegin
+    set failed [catch {
+        detailed_route \
+            -output_drc $reports_dir/eco.drc.rpt \
+            -output_maze $out_dir/eco.maze.log \
+            -droute_end_iter $route_end_iteration \
+            -drc_report_iter_step 10 \
+            -verbose 1
+    } message]
+    set log [utl::teeStringEnd]
+    if {$failed} {
+        if {[regexp {Pin (\S+) does not have access point} $log -> pin]} {
+            set net [[$block findITerm $pin] getNet]
+            set name [$net getName]
+            if {$name in $names} {
+                utl::error FLW 806 "detailed routing stopped at $pin again, with $name routed from its guides"
+            }
+            set handle [open $added_file a]
+            puts $handle [list $attempt $name $pin]
+            close $handle
+            utl::error FLW 802 "detailed routing stopped at $pin, net $name recorded for routing again"
+        }
+        utl::error FLW 803 "detailed routing failed: $message"
+    }
+
+    set violations [detailed_route_num_drvs]
+    if {$violations > 0} {
+        utl::error FLW 804 "$violations detailed routing violations"
+    }
+}
+if {![design_is_routed]} {
+    utl::error FLW 805 "unrouted nets after detailed routing"
+}
+
+# -----------------------------------------------------------------------------
+# Timing on the new wires
+# -----------------------------------------------------------------------------
+define_process_corner -ext_model_index 0 X
+read_extracted_parasitics eco
+report_timing_summary eco
+report_cells eco
+utl::redirectFileBegin $reports_dir/eco.checks.txt
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+utl::redirectFileEnd
+save_stage eco
