@@ -196,4 +196,80 @@ foreach net [$block getNets] {
     }
 }
 puts "eco: $restored wires put back on nets with unchanged pins"
+
+# -----------------------------------------------------------------------------
+# Kept wires across gcell edges in pin shapes
+# -----------------------------------------------------------------------------
+# The router's workers are whole gcells. A kept wire with a vertex on a gcell
+# edge inside a pin shape of its net that crosses that edge hands the pin to
+# the worker beyond the edge, which stops the new session with DRT-1231 where
+# all the pin's access points lie on the near side. The bank's repaired
+# database held 19 such wires, 13 of them on SDFHx1 M2 pins. They are dropped
+# and their nets routed again from their guides.
+proc gcell_edge_pin_nets {} {
+    set block [ord::get_db_block]
+    set grid [$block getGCellGrid]
+    set edges_x [dict create]
+    set edges_y [dict create]
+    foreach x [$grid getGridX] {
+        dict set edges_x $x 1
+    }
+    foreach y [$grid getGridY] {
+        dict set edges_y $y 1
+    }
+
+    set names {}
+    set decoder [odb::dbWireDecoder]
+    foreach net [$block getNets] {
+        set wire [$net getWire]
+        if {[$net isSpecial] || $wire eq "NULL"} {
+            continue
+        }
+
+        # Wire vertices on gcell edges
+        set vertices {}
+        $decoder begin $wire
+        while {[set opcode [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+            if {$opcode == $odb::dbWireDecoder_POINT || $opcode == $odb::dbWireDecoder_POINT_EXT} {
+                lassign [$decoder getPoint] x y
+                if {[dict exists $edges_x $x] || [dict exists $edges_y $y]} {
+                    lappend vertices [list $x $y [$decoder getLayer]]
+                }
+            }
+        }
+        if {[llength $vertices] == 0} {
+            continue
+        }
+
+        # Pin shapes across the same edge
+        set found 0
+        foreach iterm [$net getITerms] {
+            foreach shape [$iterm getGeometries] {
+                lassign $shape layer rect
+                foreach vertex $vertices {
+                    lassign $vertex x y vertex_layer
+                    if {$vertex_layer ne $layer
+                        || $x < [$rect xMin] || $x > [$rect xMax] || $y < [$rect yMin] || $y > [$rect yMax]} {
+                        continue
+                    }
+                    if {([dict exists $edges_x $x] && $x > [$rect xMin] && $x < [$rect xMax])
+                        || ([dict exists $edges_y $y] && $y > [$rect yMin] && $y < [$rect yMax])} {
+                        set found 1
+                    }
+                }
+            }
+        }
+        if {$found} {
+            lappend names [$net getName]
+        }
+    }
+    odb::delete_dbWireDecoder $decoder
+    return $names
+}
+
+set edge_nets [gcell_edge_pin_nets]
+foreach name $edge_nets {
+    odb::dbWire_destroy [[$block findNet $name] getWire]
+}
+puts "eco: [llength $edge_nets] kept wires across gcell edges in pin shapes dropped: [join $edge_nets {, }]"
 save_stage eco_repair
