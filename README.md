@@ -153,6 +153,14 @@ project needs, not part of the repository.
   and leaves its hold misses (-7.2 ps at FF on `top_t25`) to the next route.
   A session that routes the changed nets alone around held wires failed the
   sign-off routing and DRC checks on corner spacing, and is not in the flow.
+- The ECO's detailed routing runs in sessions of its own. A session that
+  stops at a pin without an access point (DRT-1231) is followed by a new one
+  that routes that net again from its guides, up to `ECO_ROUTE_ATTEMPTS`
+  (3), and each added net is listed in `reports/eco.added_nets.txt`. Kept
+  wires that cross a global-routing cell edge inside a pin shape, the cause
+  of such a stop on the partition's ECO at 4d5f6cc, are dropped and routed
+  again before the first session. The retry was seen to start a second
+  session on that database; no ECO with these changes has run to its end.
 - The IR ECO at the top moves hold by up to 0.5 ps through the new straps'
   coupling (one more endpoint at 0.0 ps at SS on `top_t25`), and M8 has no
   free track for straps (`runs/ir_eco_1.rst`).
