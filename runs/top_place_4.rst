@@ -11,7 +11,7 @@ First placement of the mended top
 
 ``top_dp27`` is the top at 494f2d2 taken by ``make build/nfb_top/stitch.odb``
 with 6 threads, reading the timing views of ``bank_r12``'s tree stage. It
-reached detailed placement. The figures below are from the stage's reports and
+reached scan stitching. The figures below are from the stage's reports and
 from a session that read its database with the same placement parasitics and
 listed every failing endpoint at SS. The partitions' views come from their tree
 stage, so the figures are estimates on the safe side (``runs/runtime_1.rst``).
@@ -23,6 +23,7 @@ Cells after synthesis          65,254              n/a
 Cells after placement          80,376              61,392
 Setup WNS at SS, repaired      -205.7 ps           -161.8 ps
 Setup TNS at SS                -127,144.9 ps       -490.0 ps
+Setup WNS / TNS after stitch   -239.8 / -140,552.6 -58.1 / -543.0 (``top_st18``)
 Failing endpoints              1,225               n/a
 Endpoints below -42 ps         927                 n/a
 Hold at FF                     -23.5 ps            -16.7 ps
