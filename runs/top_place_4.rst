@@ -16,18 +16,20 @@ from a session that read its database with the same placement parasitics and
 listed every failing endpoint at SS. The partitions' views come from their tree
 stage, so the figures are estimates on the safe side (``runs/runtime_1.rst``).
 
-=============================  ==================  ==================
-Figure                         ``top_dp27``        ``top_dp18`` (258aa3a)
-=============================  ==================  ==================
-Cells after synthesis          65,254              n/a
-Cells after placement          80,376              61,392
-Setup WNS at SS, repaired      -205.7 ps           -161.8 ps
-Setup TNS at SS                -127,144.9 ps       -490.0 ps
-Setup WNS / TNS after stitch   -239.8 / -140,552.6 -58.1 / -543.0 (``top_st18``)
-Failing endpoints              1,225               n/a
-Endpoints below -42 ps         927                 n/a
-Hold at FF                     -23.5 ps            -16.7 ps
-=============================  ==================  ==================
+The figures of the placement and stitching stages are listed below, with
+``top_dp18`` and ``top_st18`` of 258aa3a beside them.
+
+=============================  =======================  =======================
+Figure                         494f2d2                  258aa3a
+=============================  =======================  =======================
+Cells after synthesis          65,254                   n/a
+Cells after placement          80,376                   61,392
+Setup WNS, TNS at placement    -205.7, -127,144.9 ps    -161.8, -490.0 ps
+Setup WNS, TNS after stitch    -239.8, -140,552.6 ps    -58.1, -543.0 ps
+Failing endpoints, placement   1,225                    n/a
+Endpoints below -42 ps         927                      n/a
+Hold at FF, placement          -23.5 ps                 -16.7 ps
+=============================  =======================  =======================
 
 2 Where the paths fail
 ======================
