@@ -28,6 +28,7 @@ bank_r12       494f2d2   detail place    -3.7      -3.7         -1.8
 bank_r12       494f2d2   stitch          -10.6     -190.1       2.0
 bank_r12       494f2d2   tree, unrepaired -69.9    -12,138.4    -36.2
 bank_r12       494f2d2   tree            -9.6      -23.1        4.9
+bank_r12       494f2d2   global route    -2.6      -6.9         7.4
 =============  ========  ==============  ========  ===========  =========
 
 2 The window's merge path
@@ -59,3 +60,13 @@ port path, in 3,042 s. The base pass of 4d5f6cc on this machine read -88.3
 and -6.0 ps at the same points.
 
 The cell count at the tree stage is 31,870 (89.8% LVT, 5.2% RVT, 5.0% SLVT).
+
+4 Global route
+==============
+
+The global route of ``bank_r12`` has no overflow (39.2% of the resources in
+use, 343,443 um of wire). Before its repair it read -25.3 ps at SS over 325
+endpoints, most at the window's entry list (``u_match.avail_order``) and its
+deferred group register. The repair left -2.6 ps, at the ``miss_accept``
+port path, and +7.4 ps of hold at FF, with 32,059 cells. The stage took
+7,725 s. Detailed routing had started at the time of this record.

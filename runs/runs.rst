@@ -88,6 +88,7 @@ top_ck5                de66f3c   clock tree    -96.6     -1,190.9     8.8       
 bank_r11_st            d3a8a2e   stitch        -41.2     -9,973.7     1.6        n/a       n/a    n/a         bank_route_6.rst
 bank_r12_st            494f2d2   stitch        -10.6     -190.1       2.0        n/a       n/a    29,931      bank_route_6.rst
 bank_r12_cts           494f2d2   clock tree    -9.6      -23.1        4.9        n/a       n/a    31,870      bank_route_6.rst
+bank_r12_groute        494f2d2   global route  -2.6      -6.9         7.4        0         n/a    32,059      bank_route_6.rst
 top_dp27               494f2d2   detail place  -205.7    -127,144.9   -23.5      n/a       n/a    80,376      top_place_4.rst
 top_st27               494f2d2   stitch        -239.8    -140,552.6   -23.6      n/a       n/a    81,062      top_place_4.rst
 =====================  ========  ============  ========  ===========  =========  ========  =====  ==========  =======================

@@ -33,7 +33,7 @@ merge outcome for timing (494f2d2). All twelve bench runs pass at both
 levels at e08f218 (`runs/bench_faults_1.rst`). **No routed layout of the mended RTL
 exists yet.** Its partition pass `bank_r12` (494f2d2,
 `runs/bank_route_6.rst`) reads -9.6 ps at SS and +4.9 ps at FF at the tree
-stage. Its top (`top_dp27`, `runs/top_place_4.rst`) misses setup at
+stage, and -2.6 ps and +7.4 ps after global route without overflow. Its top (`top_dp27`, `runs/top_place_4.rst`) misses setup at
 detailed placement by 205.7 ps at SS, with 1,225 failing endpoints, most in
 the pool's replay search and the steering's credit counts, against the
 placement target of -42 ps. The routed passes and every figure
