@@ -70,3 +70,7 @@ endpoints, most at the window's entry list (``u_match.avail_order``) and its
 deferred group register. The repair left -2.6 ps, at the ``miss_accept``
 port path, and +7.4 ps of hold at FF, with 32,059 cells. The stage took
 7,725 s. Detailed routing had started at the time of this record.
+
+The placement of ``bank_r12``, drawn by ``make`` from its placed database, is below.
+
+.. image:: nfb_bank_place_r12.png

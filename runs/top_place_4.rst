@@ -55,3 +55,7 @@ fail with it, 870 endpoints in ``u_pool``, 168 in the lane logic and 158 in
 The placement target is -42 ps. The mended top is therefore not taken further
 in this pass. Its pool search and steering counts need a register stage or an
 incremental form before the next layout.
+
+The placement of ``top_dp27``, drawn by ``make`` from its placed database, is below.
+
+.. image:: nfb_top_place_dp27.png
