@@ -159,8 +159,10 @@ project needs, not part of the repository.
   (3), and each added net is listed in `reports/eco.added_nets.txt`. Kept
   wires that cross a global-routing cell edge inside a pin shape, the cause
   of such a stop on the partition's ECO at 4d5f6cc, are dropped and routed
-  again before the first session. The retry was seen to start a second
-  session on that database; no ECO with these changes has run to its end.
+  again before the first session. On that database the retry was seen to
+  start a second session, and with the 19 such wires dropped the first
+  session passed the router iteration where it had stopped (370 violations
+  after it). No ECO with these changes has yet run to its end.
 - The IR ECO at the top moves hold by up to 0.5 ps through the new straps'
   coupling (one more endpoint at 0.0 ps at SS on `top_t25`), and M8 has no
   free track for straps (`runs/ir_eco_1.rst`).
