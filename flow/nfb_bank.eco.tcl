@@ -19,3 +19,17 @@ set eco_setup_moves     "vt_swap,sizeup"
 # its ECO and +4.3 ps at sign-off, and the 4 ps margin had added two hold
 # buffers whose nets the router session then had to route.
 set eco_hold_margin_ps  0
+
+# Useful skew, at most eco_skew_max_cells registers, each with a launch side
+# and a hold slack that can give the cell's delay. The routed bank_r12 missed
+# setup by 0.3 to 7.2 ps after its ECO at six registers: the miss table's
+# accept register (launch slack 544 ps, hold 23.5 ps at FF) and five of the
+# window's entry_valid registers (launch 42 to 71 ps, hold 63 ps or more).
+# eco_skew_delay_ps bounds the cell's delay at SS, and eco_skew_span_ps keeps
+# the registers' clock arrivals within 70 ps, under the 80 ps skew target.
+set eco_skew_cell              BUFx2
+set eco_skew_max_cells         16
+set eco_skew_delay_ps          30
+set eco_skew_span_ps           70
+set eco_skew_launch_slack_ps   30
+set eco_skew_hold_slack_ps     15

@@ -88,6 +88,88 @@ if {[info exists eco_input_buffer_ports] && [llength $eco_input_buffer_ports] > 
 }
 puts "eco: [llength $moved_buffers] input buffers moved towards their pins"
 
+# Useful skew
+# A register that misses setup on the extracted wires takes a delay cell
+# (eco_skew_cell) ahead of its clock pin where its launch side and its hold
+# can give the cell's delay, and where its clock then arrives within
+# eco_skew_span_ps of the earliest register of its clock at SS. Sizing alone
+# left the last few picoseconds on registers whose data arrive over long
+# port or enable nets.
+set skewed_registers {}
+if {[info exists eco_skew_cell] && $eco_skew_cell ne ""} {
+    set skew_master   [cell_name $eco_skew_cell]
+    set earliest      [dict create]
+    set candidates    {}
+    foreach clock_pin [all_registers -edge_triggered -clock_pins] {
+        set register [get_cells -of_objects $clock_pin]
+        if {[get_property $register ref_name] in $sram_masters} {
+            continue
+        }
+        set arrival [get_property $clock_pin arrival_max_rise]
+        if {![string is double -strict $arrival] || abs($arrival) > 1e6} {
+            continue
+        }
+        set clock [get_property [lindex [get_property $clock_pin clocks] 0] name]
+        if {![dict exists $earliest $clock] || $arrival < [dict get $earliest $clock]} {
+            dict set earliest $clock $arrival
+        }
+        set data_slack 1e9
+        set hold_slack 1e9
+        foreach pin [get_pins -of_objects $register -filter "direction==input"] {
+            if {[get_property $pin full_name] eq [get_property $clock_pin full_name]} {
+                continue
+            }
+            set slack [get_property $pin slack_max]
+            if {[string is double -strict $slack] && $slack < $data_slack} {
+                set data_slack $slack
+            }
+            set slack [get_property $pin slack_min]
+            if {[string is double -strict $slack] && $slack < $hold_slack} {
+                set hold_slack $slack
+            }
+        }
+        if {$data_slack >= 0.0} {
+            continue
+        }
+        set launch_slack 1e9
+        foreach pin [get_pins -of_objects $register -filter "direction==output"] {
+            set slack [get_property $pin slack_max]
+            if {[string is double -strict $slack] && $slack < $launch_slack} {
+                set launch_slack $slack
+            }
+        }
+        lappend candidates [list $data_slack [get_full_name $register] $clock_pin $clock $arrival $launch_slack $hold_slack]
+    }
+    foreach candidate [lsort -real -index 0 $candidates] {
+        lassign $candidate data_slack register clock_pin clock arrival launch_slack hold_slack
+        set earliest_clock [dict get $earliest $clock]
+        set reason ""
+        if {[llength $skewed_registers] >= $eco_skew_max_cells} {
+            set reason "cell limit"
+        } elseif {$launch_slack < $eco_skew_launch_slack_ps} {
+            set reason "launch slack [format %.1f $launch_slack]"
+        } elseif {$hold_slack < $eco_skew_hold_slack_ps} {
+            set reason "hold slack [format %.1f $hold_slack]"
+        } elseif {$arrival + $eco_skew_delay_ps > $earliest_clock + $eco_skew_span_ps} {
+            set reason "clock arrival [format %.1f $arrival]"
+        }
+        if {$reason ne ""} {
+            puts [format "eco: skew kept off %s at %.1f ps, %s" $register $data_slack $reason]
+            continue
+        }
+        set index [llength $skewed_registers]
+        set dbu   [$block getDbUnitsPerMicron]
+        set place [[sta::sta_to_db_inst [get_cells $register]] getLocation]
+        insert_buffer -buffer_cell $skew_master -load_pins [list [get_full_name $clock_pin]] \
+            -location [list [expr {[lindex $place 0] / double($dbu)}] [expr {[lindex $place 1] / double($dbu)}]] \
+            -buffer_name eco_skew_$index -net_name eco_skew_net_$index
+        lappend skewed_registers $register
+        puts [format "eco: skew cell ahead of %s at %.1f ps (launch %.1f, hold %.1f, clock %.1f, earliest %.1f ps)" \
+            $register $data_slack $launch_slack $hold_slack $arrival $earliest_clock]
+    }
+}
+puts "eco: [llength $skewed_registers] registers given a skew cell"
+
 # The buffers into the partitions' clock pins take eco_partition_clock_cell,
 # which brings the partitions' latest registers closer to the level's
 # earliest (clock_views.tcl). The project's clock check measures the result.
