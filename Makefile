@@ -157,7 +157,9 @@ UTILIZATION_CHECK = env LEVEL=$(1) DB=$(2) REPORT=$(3)/$(1).txt \
 SIGNOFF_JOBS      ?= 2
 SIGNOFF_STEPS_DIR := $(BUILD_DIR)/signoff_steps
 
-# signoff_step: step name, command, and any line its log must hold to pass
+# signoff_step: step name, command, and any line its log must hold to pass.
+# The time file's last line holds the figures, since time writes the
+# command's exit status ahead of them when it fails.
 define signoff_step
 	@mkdir -p $(SIGNOFF_STEPS_DIR)
 	@echo "signoff step: $(1)"
@@ -165,7 +167,7 @@ define signoff_step
 	if /usr/bin/time -f "%e %M" -o $(SIGNOFF_STEPS_DIR)/$(1).time $(2) > $(SIGNOFF_STEPS_DIR)/$(1).log 2>&1 \
 	   && { [ -z "$(3)" ] || grep -q "$(3)" $(SIGNOFF_STEPS_DIR)/$(1).log; }; \
 	then verdict=pass; else verdict=fail; fi; \
-	read wall peak < $(SIGNOFF_STEPS_DIR)/$(1).time; \
+	set -- $$(tail -n 1 $(SIGNOFF_STEPS_DIR)/$(1).time); wall=$$1; peak=$$2; \
 	echo "signoff,$(1),$$(date -u -d @$$start +%FT%TZ),$$wall,$$(( peak / 1024 )),$(THREADS)" >> $(STAGE_TABLE); \
 	echo $$verdict > $(SIGNOFF_STEPS_DIR)/$(1); \
 	tail -n 3 $(SIGNOFF_STEPS_DIR)/$(1).log; \

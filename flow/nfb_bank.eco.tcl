@@ -20,16 +20,20 @@ set eco_setup_moves     "vt_swap,sizeup"
 # buffers whose nets the router session then had to route.
 set eco_hold_margin_ps  0
 
-# Useful skew, at most eco_skew_max_cells registers, each with a launch side
-# and a hold slack that can give the cell's delay. The routed bank_r12 missed
-# setup by 0.3 to 7.2 ps after its ECO at six registers: the miss table's
-# accept register (launch slack 544 ps, hold 23.5 ps at FF) and five of the
-# window's entry_valid registers (launch 42 to 71 ps, hold 63 ps or more).
-# eco_skew_delay_ps bounds the cell's delay at SS, and eco_skew_span_ps keeps
-# the registers' clock arrivals within 70 ps, under the 80 ps skew target.
+# Useful skew on registers within the repair's setup margin, each with a
+# launch side and a hold slack that can give the cell's delay. BUFx2 adds
+# about 21 ps at SS. On bank_r13's first ECO, with registers below zero
+# only, a 30 ps launch bound and 16 cells, the repair's estimate read 0.0 ps
+# and the routed ECO -14.2 ps at five of the window's entry_valid registers.
+# All five had been kept off, entry_valid[5] and [6] by the launch bound
+# (26.7 and 27.5 ps), [2] by the cell limit, [3] by its hold (12.5 ps) and
+# [1] by its launch side (8.3 ps).
+# eco_skew_span_ps keeps the registers' clock arrivals within 70 ps at SS,
+# under the 80 ps skew target.
 set eco_skew_cell              BUFx2
-set eco_skew_max_cells         16
+set eco_skew_slack_ps          10
+set eco_skew_max_cells         32
 set eco_skew_delay_ps          30
 set eco_skew_span_ps           70
-set eco_skew_launch_slack_ps   30
+set eco_skew_launch_slack_ps   25
 set eco_skew_hold_slack_ps     15

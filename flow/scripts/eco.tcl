@@ -89,12 +89,12 @@ if {[info exists eco_input_buffer_ports] && [llength $eco_input_buffer_ports] > 
 puts "eco: [llength $moved_buffers] input buffers moved towards their pins"
 
 # Useful skew
-# A register that misses setup on the extracted wires takes a delay cell
-# (eco_skew_cell) ahead of its clock pin where its launch side and its hold
-# can give the cell's delay, and where its clock then arrives within
-# eco_skew_span_ps of the earliest register of its clock at SS. Sizing alone
-# left the last few picoseconds on registers whose data arrive over long
-# port or enable nets.
+# A register within eco_skew_slack_ps of missing setup on the extracted
+# wires takes a delay cell (eco_skew_cell) ahead of its clock pin where its
+# launch side and its hold can give the cell's delay, and where its clock
+# then arrives within eco_skew_span_ps of the earliest register of its clock
+# at SS. Sizing alone left the last few picoseconds on registers whose data
+# arrive over long port or enable nets.
 set skewed_registers {}
 if {[info exists eco_skew_cell] && $eco_skew_cell ne ""} {
     set skew_master   [cell_name $eco_skew_cell]
@@ -128,7 +128,7 @@ if {[info exists eco_skew_cell] && $eco_skew_cell ne ""} {
                 set hold_slack $slack
             }
         }
-        if {$data_slack >= 0.0} {
+        if {$data_slack >= $eco_skew_slack_ps} {
             continue
         }
         set launch_slack 1e9
