@@ -317,10 +317,11 @@ No.  State of the covering run
 5 Faults found on legal input
 =============================
 
-Eight faults were found after the first full pass, six of the RTL on legal input and two of the
+Nine faults were found after the first full pass, seven of the RTL on legal input and two of the
 sign-off flow and its configuration. Each is listed below with its mend and the run that covers
 it. Each covering bench case was seen to fail on the RTL before its mend. The figures are those of the
-bench at e08f218 (``runs/bench_faults_1.rst``).
+bench at e08f218 (``runs/bench_faults_1.rst``), except that of row 9, which comes from the bench
+with its mend.
 
 ===  ======================================  ====================================  ==========================
 No.  Fault                                   Mend                                  Covered by
@@ -355,5 +356,13 @@ No.  Fault                                   Mend                               
      covered more than their reasons.        and the ring reset's entry limited    ``crossings`` check, which
                                              by ``to``.                            fails with a register
                                                                                    left out of the list
+9    A conflict list's new turn could end   The beat compare of the followed      Assertion
+     in its first cycle on a beat of an     request is ignored in a turn's first  ``served_by_own_tag`` in
+     earlier request of the same lane,      cycle, while it still holds the last  ``workload``,
+     compared against the last turn's tag.  turn's tag.                           ``fill_race``,
+     The workload's fill rate fell to                                             ``miss_fairness``,
+     0.971 beats a cycle.                                                         ``miss_storm`` and
+                                                                                  ``reset``; fill rate
+                                                                                  0.981 after the mend
 ===  ======================================  ====================================  ==========================
 

@@ -99,6 +99,7 @@ module nfb_pool
   req_tag_t                           flight_tag [LISTS];
   logic [LANES-1:0]                   flight_beat [LISTS];
   logic [LISTS-1:0]                   flight_start;
+  logic [LISTS-1:0]                   flight_fresh;
   logic [LISTS-1:0]                   flight_served;
   logic [LISTS-1:0]                   flight_return;
   logic [LISTS-1:0]                   return_conflict;
@@ -457,7 +458,18 @@ module nfb_pool
 
     assign flight_start[q]  = granted && candidate_ordered && (candidate_bank == BANK_BITS'(B)) &&
                               (candidate_entry_wait == ENTRY);
-    assign flight_served[q] = flight[q] && flight_beat[q][flight_lane[q]];
+    assign flight_served[q] = flight[q] && !flight_fresh[q] && flight_beat[q][flight_lane[q]];
+
+    // In a turn's first cycle flight_beat still holds the compare against the
+    // previous turn's tag, so it is ignored. No beat of the new turn's request
+    // can have left its bank by then.
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        flight_fresh[q] <= 1'b0;
+      end else begin
+        flight_fresh[q] <= flight_start[q];
+      end
+    end
     assign order_push[q]    = new_ordered && !rewrite && (new_bank == BANK_BITS'(B)) &&
                               (new_entry_wait == ENTRY);
     assign order_pop[q]     = flight_served[q] ||
@@ -755,5 +767,42 @@ module nfb_pool
       {replay_owner_way, replay_owner, replay_tags, replay_mask, replay_node} <= read_data;
     end
   end
+
+  // ---------------------------------------------------------------------------
+  // Assertions
+  // ---------------------------------------------------------------------------
+`ifndef SYNTHESIS
+  logic checks_on = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      checks_on <= 1'b1;
+    end
+  end
+
+  // beats of the last cycle, as flight_beat saw them
+  logic [BANKS-1:0]     served_valid;
+  lane_mask_t           served_mask [BANKS];
+  logic [TAGS_BITS-1:0] served_tags [BANKS];
+
+  always_ff @(posedge clk) begin
+    for (int b = 0; b < BANKS; b++) begin
+      served_valid[b] <= bank_beat_valid[b];
+      served_mask[b]  <= bank_beat_mask[b*LANES +: LANES];
+      served_tags[b]  <= bank_beat_tags[b*TAGS_BITS +: TAGS_BITS];
+    end
+  end
+
+  // A head leaves its list only on a beat of its own request.
+  for (genvar q = 0; q < LISTS; q++) begin : g_served_check
+    localparam int B = q % BANKS;
+
+    served_by_own_tag: assert property (
+      @(posedge clk) disable iff (!rst_n || !checks_on)
+      flight_served[q] |-> served_valid[B] && served_mask[B][flight_lane[q]] &&
+                           (served_tags[B][flight_lane[q]*REQ_TAG_BITS +: REQ_TAG_BITS] == flight_tag[q])
+    );
+  end
+`endif
 
 endmodule
