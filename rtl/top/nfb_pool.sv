@@ -53,15 +53,44 @@ module nfb_pool
   localparam int TAGS_BITS  = LANES * REQ_TAG_BITS;
   localparam int BLANK_BITS = $clog2(ACCEPT_BLANK_CYCLES + 1);
   localparam int ROWS        = 8;
-  localparam int ROW_SLOTS   = POOL_SLOTS / ROWS;
+  localparam int ROW_SLOTS   = POOL_SLOTS / ROWS;  // equal to ROWS, which the picks assume
   localparam int ROW_BITS    = $clog2(ROWS);
   localparam int COLUMN_BITS = $clog2(ROW_SLOTS);
   localparam int STARVED_CYCLES = 4;
   localparam int IDLE_BITS      = $clog2(STARVED_CYCLES + 1);
   localparam int LISTS          = 2 * BANKS;
 
+  // first request at or above the pointer, else the first from the bottom
+  function automatic logic [ROWS-1:0] pick_from(input logic [ROWS-1:0] request,
+                                                input logic [ROWS-1:0] priority_mask);
+    logic [ROWS-1:0] upper;
+    logic [ROWS-1:0] upper_first;
+    logic [ROWS-1:0] lower_first;
+    upper = request & priority_mask;
+    for (int i = 0; i < ROWS; i++) begin
+      upper_first[i] = upper[i];
+      lower_first[i] = request[i];
+      for (int j = 0; j < i; j++) begin
+        upper_first[i] = upper_first[i] && !upper[j];
+        lower_first[i] = lower_first[i] && !request[j];
+      end
+    end
+    return (|upper) ? upper_first : lower_first;
+  endfunction
+
+  // pointer past a one-hot winner
+  function automatic logic [ROWS-1:0] above(input logic [ROWS-1:0] winner);
+    logic [ROWS-1:0] mask;
+    for (int i = 0; i < ROWS; i++) begin
+      mask[i] = 1'b0;
+      for (int j = 0; j < i; j++) begin
+        mask[i] = mask[i] || winner[j];
+      end
+    end
+    return mask;
+  endfunction
+
   // bank inputs, registered at the spine
-  logic [BANKS-1:0]                   bank_has_credit;
   logic [IDLE_BITS-1:0]               credit_idle [BANKS];
   logic [BANKS-1:0]                   bank_starved;
   logic [BANKS-1:0]                   defer_valid;
@@ -93,6 +122,13 @@ module nfb_pool
   logic [LISTS-1:0]                   order_valid;
   logic [POOL_INDEX_BITS-1:0]         order_head [LISTS];
   logic [POOL_INDEX_BITS-1:0]         order_tail [LISTS];
+  logic [LISTS-1:0]                   second_valid;
+  logic [POOL_INDEX_BITS-1:0]         order_second [LISTS];
+  logic [LISTS-1:0]                   second_is_tail;
+  logic [LISTS-1:0]                   head_from_push;
+  logic [POOL_SLOTS-1:0]              slot_head;
+  logic [LISTS-1:0]                   slot_list [POOL_SLOTS];
+  logic [LISTS-1:0]                   flight_next;
   logic [POOL_SLOTS-1:0]              head_offered;
   logic [LISTS-1:0]                   flight;
   logic [$clog2(LANES)-1:0]           flight_lane [LISTS];
@@ -101,6 +137,7 @@ module nfb_pool
   logic [LISTS-1:0]                   flight_start;
   logic [LISTS-1:0]                   flight_fresh;
   logic [LISTS-1:0]                   flight_served;
+  logic [LISTS-1:0]                   return_match;
   logic [LISTS-1:0]                   flight_return;
   logic [LISTS-1:0]                   return_conflict;
   logic [LISTS-1:0]                   rewrite_list;
@@ -120,6 +157,16 @@ module nfb_pool
   logic [BANKS-1:0]                   blank_clear;
   logic [BANKS-1:0]                   defer_candidate;
   logic [BANKS-1:0]                   defer_pick;
+  logic [BLANK_BITS-1:0]              blank_next [BANKS];
+  logic [BANKS-1:0]                   blank_clear_next;
+  logic [BANKS-1:0]                   defer_candidate_next;
+  logic [BANKS-1:0]                   defer_priority;
+  logic [BANKS-1:0]                   defer_priority_next;
+  logic [BANKS-1:0]                   defer_pick_next;
+  logic [BANK_BITS-1:0]               defer_bank_next;
+  logic [LISTS-1:0]                   defer_list;
+  logic [LISTS-1:0]                   defer_list_next;
+  logic                               free_valid_next;
   logic [BANK_BITS-1:0]               defer_bank;
   logic [BANKS-1:0]                   defer_ready;
   logic                               write_any;
@@ -165,14 +212,24 @@ module nfb_pool
   logic                               pick_taken;
   logic [POOL_SLOTS-1:0]              eligible;
   logic [POOL_SLOTS-1:0]              eligible_first;
-  logic [POOL_SLOTS-1:0]              eligible_pick;
-  logic [ROWS-1:0]                    row_request;
+  logic [POOL_SLOTS-1:0]              eligible_onehot;
+  logic [POOL_SLOTS-1:0]              candidate_onehot_next;
+  logic [POOL_SLOTS-1:0]              next_onehot_next;
+  logic [POOL_SLOTS-1:0]              slot_credit;
+  logic                               free_credit;
+  logic [POOL_SLOTS-1:0]              set_request [2];
+  logic [ROWS-1:0]                    set_row [2];
+  logic [ROW_SLOTS-1:0]               set_column [2][ROWS];
+  logic [POOL_SLOTS-1:0]              set_onehot [2];
+  logic [POOL_INDEX_BITS-1:0]         set_slot [2];
+  logic [BANK_BITS-1:0]               set_bank [2];
+  logic                               search_first;
+  logic [ROWS-1:0]                    row_priority;
   logic [ROWS-1:0]                    row_pick;
+  logic [ROW_SLOTS-1:0]               column_priority [ROWS];
   logic [ROW_SLOTS-1:0]               column_pick [ROWS];
-  logic [COLUMN_BITS-1:0]             column_slot [ROWS];
-  logic [BANK_BITS-1:0]               column_bank [ROWS];
-  logic [ROW_BITS-1:0]                eligible_row;
-  logic [COLUMN_BITS-1:0]             eligible_column;
+  logic [COLUMN_BITS-1:0]             column_slot [2][ROWS];
+  logic [BANK_BITS-1:0]               column_bank [2][ROWS];
   logic [POOL_INDEX_BITS-1:0]         eligible_slot;
   logic [BANK_BITS-1:0]               eligible_bank;
   logic [POOL_SLOTS-1:0]              release_slot;
@@ -217,41 +274,80 @@ module nfb_pool
   for (genvar b = 0; b < BANKS; b++) begin : g_blank
     assign defer_candidate[b] = defer_valid[b] && blank_clear[b];
 
+    always_comb begin
+      if (defer_write && defer_pick[b]) begin
+        blank_next[b]       = BLANK_BITS'(ACCEPT_BLANK_CYCLES);
+        blank_clear_next[b] = 1'b0;
+      end else if (blank[b] != '0) begin
+        blank_next[b]       = blank[b] - 1'b1;
+        blank_clear_next[b] = (blank[b] == BLANK_BITS'(1));
+      end else begin
+        blank_next[b]       = blank[b];
+        blank_clear_next[b] = blank_clear[b];
+      end
+    end
+
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         blank[b]       <= '0;
         blank_clear[b] <= 1'b1;
-      end else if (defer_write && defer_pick[b]) begin
-        blank[b]       <= BLANK_BITS'(ACCEPT_BLANK_CYCLES);
-        blank_clear[b] <= 1'b0;
-      end else if (blank[b] != '0) begin
-        blank[b]       <= blank[b] - 1'b1;
-        blank_clear[b] <= (blank[b] == BLANK_BITS'(1));
+      end else begin
+        blank[b]       <= blank_next[b];
+        blank_clear[b] <= blank_clear_next[b];
       end
     end
   end
 
-  nfb_round_robin #(
-    .REQUESTERS (BANKS)
-  ) u_defer_arbiter (
-    .clk     (clk),
-    .rst_n   (rst_n),
-    .request (defer_candidate),
-    .advance (free_valid),
-    .grant   (defer_pick)
-  );
+  // The write port's choice of bank, defer_write and push_allowed are
+  // registered from the next cycle's candidates and round-robin pointer, so
+  // that the steering and the write side read them from flops.
+  assign defer_candidate_next = bank_defer_valid & blank_clear_next;
+  assign defer_priority_next  = (free_valid && (|defer_candidate)) ? BANKS'(above(ROWS'(defer_pick))) : defer_priority;
+  assign defer_pick_next      = BANKS'(pick_from(ROWS'(defer_candidate_next), ROWS'(defer_priority_next)));
+  assign free_valid_next      = ((write_any && !rewrite) || !free_valid) ? (|free_search) : free_valid;
 
   always_comb begin
-    defer_bank = '0;
+    defer_bank_next = '0;
     for (int b = 0; b < BANKS; b++) begin
-      if (defer_pick[b]) begin
-        defer_bank = BANK_BITS'(b);
+      if (defer_pick_next[b]) begin
+        defer_bank_next = BANK_BITS'(b);
       end
     end
   end
 
-  assign defer_write  = free_valid && (|defer_candidate);
-  assign push_allowed = free_valid && !(|defer_candidate);
+  // the list that the chosen group joins, if it is ordered
+  for (genvar q = 0; q < LISTS; q++) begin : g_defer_list
+    localparam int  B     = q % BANKS;
+    localparam bit  ENTRY = (q >= BANKS);
+
+    assign defer_list_next[q] = defer_pick_next[B] && bank_defer_conflict[B] && bank_defer_owner_way[B] &&
+                                (bank_defer_miss_index[B*MISS_INDEX_BITS] == ENTRY);
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      defer_list <= '0;
+    end else begin
+      defer_list <= defer_list_next;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      defer_priority <= '1;
+      defer_pick     <= '0;
+      defer_bank     <= '0;
+      defer_write    <= 1'b0;
+      push_allowed   <= 1'b0;
+    end else begin
+      defer_priority <= defer_priority_next;
+      defer_pick     <= defer_pick_next;
+      defer_bank     <= defer_bank_next;
+      defer_write    <= free_valid_next && (|defer_candidate_next);
+      push_allowed   <= free_valid_next && !(|defer_candidate_next);
+    end
+  end
+
   assign write_any    = defer_write || push_valid;
 
   always_ff @(posedge clk) begin
@@ -280,11 +376,19 @@ module nfb_pool
   // its place, and a miss group ends the head's turn. A conflict group that
   // carries the heads of both lists of its bank, after a merge in the
   // window, goes back into the way list's head and ends the other's turn.
+  // The tag compare is made at the bank inputs and registered beside them.
+  // In a turn's first cycle it was made against the last turn's tag and is
+  // ignored. The new turn's request is still in its slot then, so no bank
+  // can hold it.
   for (genvar q = 0; q < LISTS; q++) begin : g_flight_return
     localparam int B = q % BANKS;
 
-    assign flight_return[q]   = flight[q] && defer_mask[B][flight_lane[q]] &&
-                                (defer_tags[B][flight_lane[q]*REQ_TAG_BITS +: REQ_TAG_BITS] == flight_tag[q]);
+    always_ff @(posedge clk) begin
+      return_match[q] <= bank_defer_valid[B] && bank_defer_mask[B*LANES + int'(flight_lane[q])] &&
+                         (bank_defer_tags[(B*LANES + int'(flight_lane[q]))*REQ_TAG_BITS +: REQ_TAG_BITS] == flight_tag[q]);
+    end
+
+    assign flight_return[q]   = flight[q] && !flight_fresh[q] && return_match[q];
     assign return_conflict[q] = defer_write && defer_pick[B] && flight_return[q] && defer_conflict[B];
   end
 
@@ -303,7 +407,7 @@ module nfb_pool
   end
 
   assign rewrite        = |rewrite_list;
-  assign new_ordered    = rewrite || (defer_write && new_conflict && defer_owner_way[defer_bank]);
+  assign new_ordered    = rewrite || (defer_write && (|defer_list));
   assign new_entry_wait = defer_miss_index[defer_bank][0];
 
   always_comb begin
@@ -323,8 +427,10 @@ module nfb_pool
     end
   end
 
-  assign allocate = rewrite   ? (POOL_SLOTS'(1) << rewrite_slot) :
-                    write_any ? free_onehot : '0;
+  for (genvar s = 0; s < POOL_SLOTS; s++) begin : g_allocate
+    assign allocate[s] = rewrite ? (slot_head[s] && (|(slot_list[s] & rewrite_list))) :
+                                   (write_any && free_onehot[s]);
+  end
 
   always_comb begin
     free_slot = '0;
@@ -371,7 +477,7 @@ module nfb_pool
       free_valid  <= 1'b0;
       free_onehot <= '0;
     end else if ((write_any && !rewrite) || !free_valid) begin
-      free_valid  <= |free_search;
+      free_valid  <= free_valid_next;
       free_onehot <= free_first;
     end
   end
@@ -432,15 +538,6 @@ module nfb_pool
     end
   end
 
-  always_comb begin
-    head_offered = '0;
-    for (int q = 0; q < LISTS; q++) begin
-      if (order_valid[q] && !flight[q]) begin
-        head_offered = head_offered | (POOL_SLOTS'(1) << order_head[q]);
-      end
-    end
-  end
-
   assign candidate_ordered    = |(candidate_onehot & slot_ordered);
   assign candidate_entry_wait = |(candidate_onehot & slot_entry_wait);
 
@@ -470,8 +567,7 @@ module nfb_pool
         flight_fresh[q] <= flight_start[q];
       end
     end
-    assign order_push[q]    = new_ordered && !rewrite && (new_bank == BANK_BITS'(B)) &&
-                              (new_entry_wait == ENTRY);
+    assign order_push[q]    = defer_write && defer_list[q] && !rewrite;
     assign order_pop[q]     = flight_served[q] ||
                               (defer_write && defer_pick[B] && flight_return[q] && !rewrite_list[q]);
 
@@ -492,25 +588,81 @@ module nfb_pool
       end
     end
 
+    assign flight_next[q] = flight_start[q] ||
+                            (flight[q] && !order_pop[q] && !(defer_write && defer_pick[B] && flight_return[q]));
+
+    // The slot after the head is kept, so that a pop loads the new head from
+    // a register. A list of one entry has no second slot.
+    assign second_is_tail[q] = (order_second[q] == order_tail[q]);
+    assign head_from_push[q] = order_push[q] && (!order_valid[q] || (order_pop[q] && !second_valid[q]));
+
     always_ff @(posedge clk) begin
       if (!rst_n) begin
-        order_valid[q] <= 1'b0;
-        order_head[q]  <= '0;
-        order_tail[q]  <= '0;
+        order_valid[q]  <= 1'b0;
+        second_valid[q] <= 1'b0;
+        order_head[q]   <= '0;
+        order_second[q] <= '0;
+        order_tail[q]   <= '0;
       end else begin
-        if (order_pop[q] && (!order_push[q] || (order_head[q] != order_tail[q]))) begin
-          order_head[q] <= slot_next[order_head[q]];
-        end else if (order_push[q] && (!order_valid[q] || order_pop[q])) begin
+        if (head_from_push[q]) begin
           order_head[q] <= free_slot;
+        end else if (order_pop[q]) begin
+          order_head[q] <= order_second[q];
         end
+
+        if (order_pop[q]) begin
+          if (second_valid[q] && !second_is_tail[q]) begin
+            order_second[q] <= slot_next[order_second[q]];
+          end else if (second_valid[q] && order_push[q]) begin
+            order_second[q] <= free_slot;
+          end else begin
+            second_valid[q] <= 1'b0;
+          end
+        end else if (order_push[q] && order_valid[q] && !second_valid[q]) begin
+          order_second[q] <= free_slot;
+          second_valid[q] <= 1'b1;
+        end
+
         if (order_push[q]) begin
           order_tail[q] <= free_slot;
         end
+
         if (order_push[q]) begin
           order_valid[q] <= 1'b1;
-        end else if (order_pop[q] && (order_head[q] == order_tail[q])) begin
+        end else if (order_pop[q] && !second_valid[q]) begin
           order_valid[q] <= 1'b0;
         end
+      end
+    end
+  end
+
+  // Head flags
+  // Each slot keeps whether it heads its list and whether that head may be
+  // offered, so the search reads one flag a slot and decodes no head index.
+  // A slot belongs to at most one list, named by its list flags.
+  for (genvar s = 0; s < POOL_SLOTS; s++) begin : g_head
+    logic [LISTS-1:0] second_here;
+    logic             head_next;
+    logic [LISTS-1:0] list_next;
+
+    for (genvar q = 0; q < LISTS; q++) begin : g_second
+      assign second_here[q] = order_pop[q] && second_valid[q] && (order_second[q] == POOL_INDEX_BITS'(s));
+    end
+
+    assign pop_release[s] = slot_head[s] && (|(slot_list[s] & order_pop));
+    assign head_next      = (slot_head[s] && !pop_release[s]) || (|second_here) ||
+                            (free_onehot[s] && write_any && (|head_from_push));
+    assign list_next      = (free_onehot[s] && write_any && !rewrite) ? order_push : slot_list[s];
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        slot_head[s]    <= 1'b0;
+        slot_list[s]    <= '0;
+        head_offered[s] <= 1'b0;
+      end else begin
+        slot_head[s]    <= head_next;
+        slot_list[s]    <= list_next;
+        head_offered[s] <= head_next && !(|(list_next & flight_next));
       end
     end
   end
@@ -522,7 +674,7 @@ module nfb_pool
       link = 1'b0;
       for (int q = 0; q < LISTS; q++) begin
         if (order_push[q] && order_valid[q] && (order_tail[q] == POOL_INDEX_BITS'(s)) &&
-            !(order_pop[q] && (order_head[q] == order_tail[q]))) begin
+            !(order_pop[q] && !second_valid[q])) begin
           link = 1'b1;
         end
       end
@@ -535,42 +687,27 @@ module nfb_pool
     end
   end
 
-  always_comb begin
-    pop_release = '0;
-    for (int q = 0; q < LISTS; q++) begin
-      if (order_pop[q]) begin
-        pop_release = pop_release | (POOL_SLOTS'(1) << order_head[q]);
-      end
-    end
-  end
-
   // ---------------------------------------------------------------------------
   // Replay: one ready group a cycle whose bank has a credit
   // ---------------------------------------------------------------------------
-  // The credit flags are registered here, beside their loads, so the pool
-  // sees a bank's credit a cycle late. They only steer the search. The offer
-  // asks for a credit in every cycle and the credit arbiter decides on the
-  // current count, because credits that return one a slot are taken by the
-  // lane heads before a late flag shows them.
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      bank_has_credit <= '0;
-    end else begin
-      bank_has_credit <= bank_credit;
-    end
-  end
+  // The credit flags are registered in each slot, so the pool sees a bank's
+  // credit a cycle late. They only steer the search. The offer asks for a
+  // credit in every cycle and the credit arbiter decides on the current
+  // count, because credits that return one a slot are taken by the lane
+  // heads before a late flag shows them.
 
-  // cycles since each bank last had a credit
+  // cycles since each bank last had a credit, with the starved flag kept
+  // beside the count for the offer's yield
   for (genvar b = 0; b < BANKS; b++) begin : g_credit_idle
     always_ff @(posedge clk) begin
       if (!rst_n || bank_credit[b]) begin
-        credit_idle[b] <= '0;
+        credit_idle[b]  <= '0;
+        bank_starved[b] <= 1'b0;
       end else if (!bank_starved[b]) begin
-        credit_idle[b] <= credit_idle[b] + 1'b1;
+        credit_idle[b]  <= credit_idle[b] + 1'b1;
+        bank_starved[b] <= (credit_idle[b] == IDLE_BITS'(STARVED_CYCLES - 1));
       end
     end
-
-    assign bank_starved[b] = (credit_idle[b] == IDLE_BITS'(STARVED_CYCLES));
   end
 
   // Two groups are held ready, the candidate and the next one, and the round
@@ -578,17 +715,26 @@ module nfb_pool
   // before it acts here. In the cycle after a grant the granted candidate is
   // released and the next group is offered in its place, so a group can
   // replay in every cycle while the 64-slot search stays off the credit path.
-  assign candidate_onehot = candidate_valid ? (POOL_SLOTS'(1) << candidate_slot) : '0;
-  assign next_onehot      = next_valid ? (POOL_SLOTS'(1) << next_slot) : '0;
+  // Each slot keeps its bank's credit flag. The free slot takes the flag of
+  // the bank being written, and a slot that is not written stays invalid,
+  // so its flag is never read.
+  assign free_credit = bank_credit[new_bank];
 
   for (genvar s = 0; s < POOL_SLOTS; s++) begin : g_eligible
-    assign eligible[s] = slot_ready[s] && bank_has_credit[slot_bank[s]] && !candidate_onehot[s] && !next_onehot[s] &&
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        slot_credit[s] <= 1'b0;
+      end else begin
+        slot_credit[s] <= free_onehot[s] ? free_credit : bank_credit[slot_bank[s]];
+      end
+    end
+
+    assign eligible[s] = slot_ready[s] && slot_credit[s] && !candidate_onehot[s] && !next_onehot[s] &&
                          (!slot_ordered[s] || head_offered[s]);
   end
 
   // miss groups first, since their reads release protected ways
   assign eligible_first = eligible & ~slot_conflict;
-  assign eligible_pick  = (|eligible_first) ? eligible_first : eligible;
 
   // The candidate is offered until it wins a credit. It gives way to the
   // next group only when its bank has had no credit for STARVED_CYCLES, so
@@ -605,57 +751,73 @@ module nfb_pool
   // The search runs in rows of eight slots, a round robin within each row
   // and one across the rows, to keep it shallow. The row pointer and the
   // winning row's slot pointer move past their winners only when the pick is
-  // taken, so no ready group is passed over without bound.
-  for (genvar r = 0; r < ROWS; r++) begin : g_row
-    assign row_request[r] = |eligible_pick[r*ROW_SLOTS +: ROW_SLOTS];
+  // taken, so no ready group is passed over without bound. The search is
+  // made twice side by side, among the miss groups (set 0) and among all
+  // groups (set 1), and set 0's result is taken when any miss group is
+  // eligible, so that the OR over the slots selects only at the end.
+  assign set_request[0] = eligible_first;
+  assign set_request[1] = eligible;
 
-    nfb_round_robin #(
-      .REQUESTERS (ROW_SLOTS)
-    ) u_slot_arbiter (
-      .clk     (clk),
-      .rst_n   (rst_n),
-      .request (eligible_pick[r*ROW_SLOTS +: ROW_SLOTS]),
-      .advance (pick_taken && row_pick[r]),
-      .grant   (column_pick[r])
-    );
+  for (genvar k = 0; k < 2; k++) begin : g_set
+    logic [ROWS-1:0] row_request;
 
+    for (genvar r = 0; r < ROWS; r++) begin : g_row
+      assign row_request[r]      = |set_request[k][r*ROW_SLOTS +: ROW_SLOTS];
+      assign set_column[k][r]    = pick_from(set_request[k][r*ROW_SLOTS +: ROW_SLOTS], column_priority[r]);
+      assign set_onehot[k][r*ROW_SLOTS +: ROW_SLOTS] = set_row[k][r] ? set_column[k][r] : '0;
+
+      always_comb begin
+        column_slot[k][r] = '0;
+        column_bank[k][r] = '0;
+        for (int c = 0; c < ROW_SLOTS; c++) begin
+          if (set_column[k][r][c]) begin
+            column_slot[k][r] = column_slot[k][r] | COLUMN_BITS'(c);
+            column_bank[k][r] = column_bank[k][r] | slot_bank[r*ROW_SLOTS+c];
+          end
+        end
+      end
+    end
+
+    assign set_row[k] = pick_from(row_request, row_priority);
+
+    // winning row and its slot
     always_comb begin
-      column_slot[r] = '0;
-      column_bank[r] = '0;
-      for (int c = 0; c < ROW_SLOTS; c++) begin
-        if (column_pick[r][c]) begin
-          column_slot[r] = column_slot[r] | COLUMN_BITS'(c);
-          column_bank[r] = column_bank[r] | slot_bank[r*ROW_SLOTS+c];
+      set_slot[k] = '0;
+      set_bank[k] = '0;
+      for (int r = 0; r < ROWS; r++) begin
+        if (set_row[k][r]) begin
+          set_slot[k] = set_slot[k] | {ROW_BITS'(r), column_slot[k][r]};
+          set_bank[k] = set_bank[k] | column_bank[k][r];
         end
       end
     end
   end
 
-  nfb_round_robin #(
-    .REQUESTERS (ROWS)
-  ) u_row_arbiter (
-    .clk     (clk),
-    .rst_n   (rst_n),
-    .request (row_request),
-    .advance (pick_taken),
-    .grant   (row_pick)
-  );
+  assign search_first    = |eligible_first;
+  assign row_pick        = search_first ? set_row[0] : set_row[1];
+  assign eligible_onehot = search_first ? set_onehot[0] : set_onehot[1];
+  assign eligible_slot   = search_first ? set_slot[0] : set_slot[1];
+  assign eligible_bank   = search_first ? set_bank[0] : set_bank[1];
 
-  // winning row and its slot
-  always_comb begin
-    eligible_row    = '0;
-    eligible_column = '0;
-    eligible_bank   = '0;
-    for (int r = 0; r < ROWS; r++) begin
-      if (row_pick[r]) begin
-        eligible_row    = eligible_row | ROW_BITS'(r);
-        eligible_column = eligible_column | column_slot[r];
-        eligible_bank   = eligible_bank | column_bank[r];
+  for (genvar r = 0; r < ROWS; r++) begin : g_column_priority
+    assign column_pick[r] = search_first ? set_column[0][r] : set_column[1][r];
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        column_priority[r] <= '1;
+      end else if (pick_taken && row_pick[r]) begin
+        column_priority[r] <= above(column_pick[r]);
       end
     end
   end
 
-  assign eligible_slot = {eligible_row, eligible_column};
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      row_priority <= '1;
+    end else if (pick_taken && (|eligible)) begin
+      row_priority <= above(row_pick);
+    end
+  end
 
   // candidate and next group
   assign candidate_load = granted || candidate_stuck;
@@ -663,18 +825,22 @@ module nfb_pool
 
   always_comb begin
     if (granted || next_valid) begin
-      candidate_valid_next = next_valid;
-      candidate_slot_next  = next_slot;
-      candidate_bank_next  = next_bank;
+      candidate_valid_next  = next_valid;
+      candidate_slot_next   = next_slot;
+      candidate_bank_next   = next_bank;
+      candidate_onehot_next = next_onehot;
     end else begin
-      candidate_valid_next = |eligible;
-      candidate_slot_next  = eligible_slot;
-      candidate_bank_next  = eligible_bank;
+      candidate_valid_next  = |eligible;
+      candidate_slot_next   = eligible_slot;
+      candidate_bank_next   = eligible_bank;
+      candidate_onehot_next = eligible_onehot;
     end
     if (!granted && !next_valid && candidate_stuck) begin
-      next_valid_next = 1'b0;
+      next_valid_next  = 1'b0;
+      next_onehot_next = '0;
     end else begin
-      next_valid_next = |eligible;
+      next_valid_next  = |eligible;
+      next_onehot_next = eligible_onehot;
     end
     next_slot_next = eligible_slot;
     next_bank_next = eligible_bank;
@@ -682,25 +848,29 @@ module nfb_pool
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      candidate_valid <= 1'b0;
-      candidate_slot  <= '0;
-      candidate_bank  <= '0;
+      candidate_valid  <= 1'b0;
+      candidate_slot   <= '0;
+      candidate_bank   <= '0;
+      candidate_onehot <= '0;
     end else if (candidate_load) begin
-      candidate_valid <= candidate_valid_next;
-      candidate_slot  <= candidate_slot_next;
-      candidate_bank  <= candidate_bank_next;
+      candidate_valid  <= candidate_valid_next;
+      candidate_slot   <= candidate_slot_next;
+      candidate_bank   <= candidate_bank_next;
+      candidate_onehot <= candidate_onehot_next;
     end
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      next_valid <= 1'b0;
-      next_slot  <= '0;
-      next_bank  <= '0;
+      next_valid  <= 1'b0;
+      next_slot   <= '0;
+      next_bank   <= '0;
+      next_onehot <= '0;
     end else if (next_load) begin
-      next_valid <= next_valid_next;
-      next_slot  <= next_slot_next;
-      next_bank  <= next_bank_next;
+      next_valid  <= next_valid_next;
+      next_slot   <= next_slot_next;
+      next_bank   <= next_bank_next;
+      next_onehot <= next_onehot_next;
     end
   end
 
@@ -712,24 +882,24 @@ module nfb_pool
     end
   end
 
-  // The offer is registered from the grant of this cycle, the next group
-  // after a grant and the candidate otherwise, so that the credit arbiters
-  // read it straight from flops.
+  // The offer is the next group after a grant and the candidate otherwise.
+  // Its valid and bank are registered from the grant of this cycle, so that
+  // the credit arbiters read them straight from flops. The slot is selected
+  // behind the candidate and next registers, which hold the same choice.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       offer_valid <= 1'b0;
-      offer_slot  <= '0;
       replay_bank <= '0;
     end else if (replay_grant) begin
       offer_valid <= next_load ? next_valid_next : next_valid;
-      offer_slot  <= next_load ? next_slot_next : next_slot;
       replay_bank <= next_load ? next_bank_next : next_bank;
     end else begin
       offer_valid <= candidate_load ? candidate_valid_next : candidate_valid;
-      offer_slot  <= candidate_load ? candidate_slot_next : candidate_slot;
       replay_bank <= candidate_load ? candidate_bank_next : candidate_bank;
     end
   end
+
+  assign offer_slot = granted ? next_slot : candidate_slot;
 
   // The SRAM reads the offered group every cycle; the word is used only after
   // a granted replay.
@@ -803,6 +973,51 @@ module nfb_pool
                            (served_tags[B][flight_lane[q]*REQ_TAG_BITS +: REQ_TAG_BITS] == flight_tag[q])
     );
   end
+
+  // The registered flags and one-hot copies agree with the indices.
+  for (genvar s = 0; s < POOL_SLOTS; s++) begin : g_head_check
+    logic head_decoded;
+    logic offered_decoded;
+
+    always_comb begin
+      head_decoded    = 1'b0;
+      offered_decoded = 1'b0;
+      for (int q = 0; q < LISTS; q++) begin
+        if (order_valid[q] && (order_head[q] == POOL_INDEX_BITS'(s))) begin
+          head_decoded    = 1'b1;
+          offered_decoded = offered_decoded || !flight[q];
+        end
+      end
+    end
+
+    head_flags_match: assert property (
+      @(posedge clk) disable iff (!rst_n || !checks_on)
+      (slot_head[s] == head_decoded) && (head_offered[s] == offered_decoded)
+    );
+  end
+
+  for (genvar q = 0; q < LISTS; q++) begin : g_list_check
+    localparam int B = q % BANKS;
+
+    second_follows_head: assert property (
+      @(posedge clk) disable iff (!rst_n || !checks_on)
+      order_valid[q] |-> (second_valid[q] == (order_head[q] != order_tail[q])) &&
+                         (!second_valid[q] || (order_second[q] == slot_next[order_head[q]]))
+    );
+
+    return_matched_early: assert property (
+      @(posedge clk) disable iff (!rst_n || !checks_on)
+      (flight[q] && defer_valid[B]) |->
+        (flight_return[q] == (defer_mask[B][flight_lane[q]] &&
+                              (defer_tags[B][flight_lane[q]*REQ_TAG_BITS +: REQ_TAG_BITS] == flight_tag[q])))
+    );
+  end
+
+  onehot_matches: assert property (
+    @(posedge clk) disable iff (!rst_n || !checks_on)
+    (candidate_onehot == (candidate_valid ? (POOL_SLOTS'(1) << candidate_slot) : '0)) &&
+    (next_onehot == (next_valid ? (POOL_SLOTS'(1) << next_slot) : '0))
+  );
 `endif
 
 endmodule
