@@ -407,7 +407,7 @@ module nfb_pool
   end
 
   assign rewrite        = |rewrite_list;
-  assign new_ordered    = rewrite || (defer_write && (|defer_list));
+  assign new_ordered    = defer_write && (|defer_list);
   assign new_entry_wait = defer_miss_index[defer_bank][0];
 
   always_comb begin
@@ -505,12 +505,14 @@ module nfb_pool
       end
     end
 
+    // A rewrite goes back into a head, which stays ordered, so the rewrite
+    // is left off the ordered flag's wide fanout.
     always_ff @(posedge clk) begin
       if (allocate[s]) begin
         slot_bank[s]       <= new_bank;
         slot_conflict[s]   <= new_conflict;
         slot_miss_index[s] <= new_miss_index;
-        slot_ordered[s]    <= new_ordered;
+        slot_ordered[s]    <= slot_head[s] || new_ordered;
       end
       if (allocate[s] && !rewrite) begin
         slot_entry_wait[s] <= new_entry_wait;
