@@ -8,6 +8,7 @@ module nfb_credit_arbiter #(
   input  logic                  rst_n,
   input  logic [REQUESTERS-1:0] request,
   input  logic [REQUESTERS:0]   credit_above,
+  output logic [REQUESTERS-1:0] request_above,
   output logic [REQUESTERS-1:0] grant
 );
 
@@ -83,6 +84,9 @@ module nfb_credit_arbiter #(
   // ---------------------------------------------------------------------------
   // Winners
   // ---------------------------------------------------------------------------
+  // request_above[k] is high while more than k requests are made
+  assign request_above = unary_count(request);
+
   always_comb begin
     for (int i = 0; i < REQUESTERS; i++) begin
       at_least[i] = unary_count(request & ahead[i]);

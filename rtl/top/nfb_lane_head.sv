@@ -25,6 +25,11 @@ module nfb_lane_head
 
   logic [COUNT_BITS-1:0] count;
   logic [BANK_BITS-1:0]  slot_bank [LANE_QUEUE_ENTRIES];
+  logic [BANK_BITS-1:0]  shifted_bank [LANE_QUEUE_ENTRIES];
+  logic                  stay_valid;
+  logic                  move_valid;
+  logic [BANK_BITS-1:0]  stay_bank;
+  logic [BANK_BITS-1:0]  move_bank;
 
   // ---------------------------------------------------------------------------
   // Registered pop
@@ -41,9 +46,6 @@ module nfb_lane_head
     end
   end
 
-  assign head_valid = popped ? (count > COUNT_BITS'(1)) : (count != '0);
-  assign head_bank  = popped ? slot_bank[1] : slot_bank[0];
-
   // ---------------------------------------------------------------------------
   // Occupancy and slot banks
   // ---------------------------------------------------------------------------
@@ -58,21 +60,42 @@ module nfb_lane_head
   end
 
   for (genvar s = 0; s < LANE_QUEUE_ENTRIES; s++) begin : g_slot
-    logic [BANK_BITS-1:0] shifted_bank;
-
     if (s + 1 < LANE_QUEUE_ENTRIES) begin : g_next
-      assign shifted_bank = popped ? slot_bank[s+1] : slot_bank[s];
+      assign shifted_bank[s] = popped ? slot_bank[s+1] : slot_bank[s];
     end else begin : g_last
-      assign shifted_bank = slot_bank[s];
+      assign shifted_bank[s] = slot_bank[s];
     end
 
     always_ff @(posedge clk) begin
       if (input_valid && (kept == COUNT_BITS'(s))) begin
         slot_bank[s] <= input_bank;
       end else begin
-        slot_bank[s] <= shifted_bank;
+        slot_bank[s] <= shifted_bank[s];
       end
     end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Head registers
+  // ---------------------------------------------------------------------------
+  // The head of the next cycle is formed for both outcomes of the pop, and
+  // the pop, the last signal of the loop, selects. The steering thus reads
+  // its requests straight from flops.
+  assign stay_valid = (kept != '0) || input_valid;
+  assign move_valid = (kept > COUNT_BITS'(1)) || input_valid;
+  assign stay_bank  = (input_valid && (kept == '0)) ? input_bank : shifted_bank[0];
+  assign move_bank  = (input_valid && (kept == COUNT_BITS'(1))) ? input_bank : shifted_bank[1];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      head_valid <= 1'b0;
+    end else begin
+      head_valid <= head_pop ? move_valid : stay_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    head_bank <= head_pop ? move_bank : stay_bank;
   end
 
 endmodule

@@ -8,14 +8,15 @@ module nfb_steering
   input  logic                              rst_n,
   input  logic [LIMIT_BITS-1:0]             window_limit,
 
-  // lane queue heads
-  input  logic [LANES-1:0]                  head_valid,
-  input  logic [LANES*BANK_BITS-1:0]        head_bank,
+  // lane queues
+  input  logic [LANES-1:0]                  input_valid,
+  input  logic [LANES*BANK_BITS-1:0]        input_bank,
+  output logic [LANES-1:0]                  popped,
+  output logic [LANES*$clog2(LANE_QUEUE_ENTRIES+1)-1:0] kept,
   input  logic [LANES*NODE_BITS-1:0]        head_node,
   input  logic [LANES*REQ_TAG_BITS-1:0]     head_tag,
   input  logic [LANES*NODE_BITS-1:0]        first_node,
   input  logic [LANES*REQ_TAG_BITS-1:0]     first_tag,
-  output logic [LANES-1:0]                  head_pop,
 
   // bank credit outputs
   input  logic [BANKS*CREDIT_BITS-1:0]      bank_credit_return,
@@ -41,19 +42,24 @@ module nfb_steering
 
   localparam int REQUESTERS     = LANES + 1;
   localparam int FREE_BITS      = CREDIT_BITS + 2;
-  localparam int COUNT_BITS     = $clog2(REQUESTERS + 1);
   localparam int STALL_BITS     = $clog2(PUSH_AFTER_CYCLES + 1);
+  localparam int KEPT_BITS      = $clog2(LANE_QUEUE_ENTRIES + 1);
+
+  logic [LANES-1:0]              head_valid;
+  logic [LANES*BANK_BITS-1:0]    head_bank;
+  logic [LANES-1:0]              head_pop;
 
   logic [BANKS*CREDIT_BITS-1:0]  credit_return;
   logic [BANKS-1:0]              credit_hold;
   logic signed [FREE_BITS-1:0]   free [BANKS];
   logic signed [FREE_BITS-1:0]   free_left [BANKS];
-  logic signed [FREE_BITS-1:0]   free_floor [BANKS];
   logic signed [FREE_BITS-1:0]   free_next [BANKS];
   logic signed [FREE_BITS-1:0]   limit_step;
   logic [LIMIT_BITS-1:0]         limit;
   logic [REQUESTERS:0]           credit_above [BANKS];
-  logic [COUNT_BITS-1:0]         request_count [BANKS];
+  logic [REQUESTERS-1:0]         request_above [BANKS];
+  logic [REQUESTERS-1:0]         taken_above [BANKS];
+  logic [REQUESTERS:0]           taken_count [BANKS];
   logic [REQUESTERS-1:0]         bank_request [BANKS];
   logic [REQUESTERS-1:0]         bank_grant [BANKS];
   logic signed [ROOM_BITS-1:0]   room;
@@ -108,6 +114,23 @@ module nfb_steering
       end
     end
   endfunction
+
+  // ---------------------------------------------------------------------------
+  // Lane queue heads
+  // ---------------------------------------------------------------------------
+  for (genvar l = 0; l < LANES; l++) begin : g_head
+    nfb_lane_head u_head (
+      .clk         (clk),
+      .rst_n       (rst_n),
+      .input_valid (input_valid[l]),
+      .input_bank  (input_bank[l*BANK_BITS +: BANK_BITS]),
+      .popped      (popped[l]),
+      .kept        (kept[l*KEPT_BITS +: KEPT_BITS]),
+      .head_valid  (head_valid[l]),
+      .head_bank   (head_bank[l*BANK_BITS +: BANK_BITS]),
+      .head_pop    (head_pop[l])
+    );
+  end
 
   // ---------------------------------------------------------------------------
   // Bank credit inputs
@@ -292,34 +315,37 @@ module nfb_steering
       .rst_n          (rst_n),
       .request        (bank_request[b]),
       .credit_above   (credit_above[b]),
+      .request_above  (request_above[b]),
       .grant          (bank_grant[b])
     );
 
     // The winners number the requests or the free credits, whichever is
-    // fewer, so the count is taken from the requests alone, beside the
-    // arbiter.
+    // fewer, so their count is found in unary form from the requests and
+    // the thresholds alone, beside the arbiter. Every possible count is
+    // taken off the free credits ahead of it, and the count selects.
+    assign taken_above[b] = request_above[b] & credit_above[b][REQUESTERS-1:0];
+
     always_comb begin
-      request_count[b] = '0;
-      for (int i = 0; i < REQUESTERS; i++) begin
-        request_count[b] = request_count[b] + COUNT_BITS'(bank_request[b][i]);
+      for (int k = 0; k <= REQUESTERS; k++) begin
+        if (k == 0) begin
+          taken_count[b][k] = !taken_above[b][0];
+        end else if (k == REQUESTERS) begin
+          taken_count[b][k] = taken_above[b][k-1];
+        end else begin
+          taken_count[b][k] = taken_above[b][k-1] && !taken_above[b][k];
+        end
       end
     end
 
-    // With more requests than free credits every credit is taken, which
-    // leaves the returns and the limit's step. That result and the count
-    // less the requests are formed side by side, and the compare selects.
-    assign free_left[b]  = free[b] + $signed(FREE_BITS'(credit_return[b*CREDIT_BITS +: CREDIT_BITS])) +
-                           $signed(FREE_BITS'(repeat_return[b])) + limit_step;
-    assign free_floor[b] = $signed(FREE_BITS'(credit_return[b*CREDIT_BITS +: CREDIT_BITS])) +
-                           $signed(FREE_BITS'(repeat_return[b])) + limit_step;
+    assign free_left[b] = free[b] + $signed(FREE_BITS'(credit_return[b*CREDIT_BITS +: CREDIT_BITS])) +
+                          $signed(FREE_BITS'(repeat_return[b])) + limit_step;
 
     always_comb begin
-      if (!credit_above[b][0]) begin
-        free_next[b] = free_left[b];
-      end else if (FREE_BITS'(request_count[b]) > free[b]) begin
-        free_next[b] = free_floor[b];
-      end else begin
-        free_next[b] = free_left[b] - $signed(FREE_BITS'(request_count[b]));
+      free_next[b] = '0;
+      for (int k = 0; k <= REQUESTERS; k++) begin
+        if (taken_count[b][k]) begin
+          free_next[b] = free_next[b] | (free_left[b] - $signed(FREE_BITS'(k)));
+        end
       end
     end
 
@@ -420,12 +446,15 @@ module nfb_steering
   // ---------------------------------------------------------------------------
   // Lanes steered to one bank for one node in one cycle take one entry at
   // most, so the repeats of the node that took a credit of their own give it
-  // back in the next cycle, when the steered registers show them.
-  always_comb begin
+  // back in the next cycle, when the steered registers show them. The node
+  // compares are made on the heads as the steered registers load them, and
+  // registered beside those, so the count starts from flops.
+  always_ff @(posedge clk) begin
     for (int l = 0; l < LANES; l++) begin
       for (int m = 0; m < LANES; m++) begin
-        steered_same[l][m] = (m < l) &&
-                             (steer_node[l*BANK_NODE_BITS +: BANK_NODE_BITS] == steer_node[m*BANK_NODE_BITS +: BANK_NODE_BITS]);
+        steered_same[l][m] <= (m < l) &&
+                              (head_node[l*NODE_BITS + BANK_BITS +: BANK_NODE_BITS] ==
+                               head_node[m*NODE_BITS + BANK_BITS +: BANK_NODE_BITS]);
       end
     end
   end

@@ -76,15 +76,13 @@ module nfb_top
   logic [LANES*NODE_BITS-1:0]       lane_input_node;
   logic [LANES*REQ_TAG_BITS-1:0]    lane_input_tag;
   logic [LANES-1:0]                 lane_popped;
-  logic [LANES-1:0]                 head_valid;
-  logic [LANES*BANK_BITS-1:0]       head_bank;
+  logic [LANES*BANK_BITS-1:0]       lane_input_bank;
   logic [LANES-1:0]                 queue_popped;
-  logic [LANE_QUEUE_BITS-1:0]       queue_kept [LANES];
+  logic [LANES*LANE_QUEUE_BITS-1:0] queue_kept;
   logic [LANES*NODE_BITS-1:0]       head_node;
   logic [LANES*REQ_TAG_BITS-1:0]    head_tag;
   logic [LANES*NODE_BITS-1:0]       first_node;
   logic [LANES*REQ_TAG_BITS-1:0]    first_tag;
-  logic [LANES-1:0]                 head_pop;
 
   // steering and pool
   logic [BANKS*LANES-1:0]           steer_valid;
@@ -302,18 +300,9 @@ module nfb_top
     );
   end
 
+  // The queues' heads sit in the steering, beside the credit arbitration.
   for (genvar l = 0; l < LANES; l++) begin : g_lane_queue
-    nfb_lane_head u_head (
-      .clk           (clk),
-      .rst_n         (top_rst_n),
-      .input_valid   (lane_input_valid[l]),
-      .input_bank    (lane_input_node[l*NODE_BITS +: BANK_BITS]),
-      .popped        (queue_popped[l]),
-      .kept          (queue_kept[l]),
-      .head_valid    (head_valid[l]),
-      .head_bank     (head_bank[l*BANK_BITS +: BANK_BITS]),
-      .head_pop      (head_pop[l])
-    );
+    assign lane_input_bank[l*BANK_BITS +: BANK_BITS] = lane_input_node[l*NODE_BITS +: BANK_BITS];
 
     nfb_lane_queue u_queue (
       .clk           (clk),
@@ -323,7 +312,7 @@ module nfb_top
       .input_tag     (lane_input_tag[l*REQ_TAG_BITS +: REQ_TAG_BITS]),
       .pop_return    (lane_popped[l]),
       .popped        (queue_popped[l]),
-      .kept          (queue_kept[l]),
+      .kept          (queue_kept[l*LANE_QUEUE_BITS +: LANE_QUEUE_BITS]),
       .head_node     (head_node[l*NODE_BITS +: NODE_BITS]),
       .head_tag      (head_tag[l*REQ_TAG_BITS +: REQ_TAG_BITS]),
       .first_node    (first_node[l*NODE_BITS +: NODE_BITS]),
@@ -338,13 +327,14 @@ module nfb_top
     .clk                (clk),
     .rst_n              (top_rst_n),
     .window_limit       (window_limit),
-    .head_valid         (head_valid),
-    .head_bank          (head_bank),
+    .input_valid        (lane_input_valid),
+    .input_bank         (lane_input_bank),
+    .popped             (queue_popped),
+    .kept               (queue_kept),
     .head_node          (head_node),
     .head_tag           (head_tag),
     .first_node         (first_node),
     .first_tag          (first_tag),
-    .head_pop           (head_pop),
     .bank_credit_return (bank_credit_return),
     .bank_credit_hold   (bank_credit_hold),
     .replay_request     (replay_request),
