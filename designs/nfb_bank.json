@@ -63,6 +63,7 @@
       "rtl/top/nfb_pool_sram.sv",
       "rtl/top/nfb_reset_tree.sv",
       "rtl/top/nfb_round_robin.sv",
+      "rtl/top/nfb_select_copy.sv",
       "rtl/top/nfb_status_counters.sv",
       "rtl/top/nfb_steering.sv",
       "rtl/top/nfb_top.sv",

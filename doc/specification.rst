@@ -216,11 +216,14 @@ back.
 Each lane's request is taken into an input register at its pins and crosses the spine in the next
 cycle to a queue of ``LANE_QUEUE_ENTRIES`` = 5 entries at the central steering. The steering pops
 a head late in the cycle, so the pop is registered and the popped entry leaves the queue in the
-next cycle, while the entry behind it is presented in its place. The arbitration thus reads its
-heads through one multiplexer whose select is a register. The queue's occupancy, the pop register
-and the bank field of every entry are kept apart from the entries' node and tag, in a lane head
-beside the credit arbitration, so that the pop loop stays within the steering while the entries
-may lie along the spine. The entries follow the lane head's pop and occupancy a cycle after the
+next cycle, while the entry behind it is presented in its place. The queue's occupancy, the pop
+register and the bank field of every entry are kept apart from the entries' node and tag, in a
+lane head inside the steering, so that the pop loop stays within the steering while the entries
+may lie along the spine. The lane head registers the valid and bank of the next head for both
+outcomes of the pop, and the pop selects, so the credit arbitration reads its requests from flops.
+The entries' node and tag are held in a ring of slots with one-hot read and write pointers. A
+request is written where the write pointer stands and nothing moves on a pop, so the slots take
+only the lane's own input, and the read pointer follows the registered pop a cycle after the
 arbitration decides. A second register returns the pop to the
 pins, which keep five lane credits, one for each queue entry, so that ``lane_req_ready`` is
 registered and follows the credits. A credit comes back five cycles after its request was taken,

@@ -25,7 +25,9 @@ set ungated_registers {*u_steering/w:* *u_pool/w:offer_* *u_pool/w:replay_bank}
 # The reset trees' branch registers, one for each partition and one for the
 # top, merged into one flop that drove all four partitions' reset pins from
 # the spine; flat timing of top_t25 read -16.7 ps inside u_bank0 behind it.
-set kept_register_modules {nfb_reset_tree*}
+# The lane outputs' select copies, one for each 32-bit slice of the beat,
+# would merge into one flop driving the whole beat's multiplexers.
+set kept_register_modules {nfb_reset_tree* nfb_select_copy*}
 set abc_driver_cell  BUFx2
 set abc_load_ff      3.898
 # ABC maps to the clock period. A target of 550 ps gave the same netlist.

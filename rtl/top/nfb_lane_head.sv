@@ -13,7 +13,6 @@ module nfb_lane_head
 
   // to the queue's slots
   output logic                                   popped,
-  output logic [$clog2(LANE_QUEUE_ENTRIES+1)-1:0] kept,
 
   // queue head
   output logic                                   head_valid,
@@ -24,6 +23,7 @@ module nfb_lane_head
   localparam int COUNT_BITS = $clog2(LANE_QUEUE_ENTRIES + 1);
 
   logic [COUNT_BITS-1:0] count;
+  logic [COUNT_BITS-1:0] kept;
   logic [BANK_BITS-1:0]  slot_bank [LANE_QUEUE_ENTRIES];
   logic [BANK_BITS-1:0]  shifted_bank [LANE_QUEUE_ENTRIES];
   logic                  stay_valid;
@@ -36,8 +36,8 @@ module nfb_lane_head
   // ---------------------------------------------------------------------------
   // The pop loop runs from these registers through the credit arbitration and
   // back, so the occupancy and the bank of every slot are kept here, beside
-  // the arbitration. The queue's slots far along the spine follow `popped`
-  // and `kept` a cycle later than the arbitration decides.
+  // the arbitration. The queue far along the spine follows `popped` a cycle
+  // later than the arbitration decides.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       popped <= 1'b0;

@@ -24,8 +24,12 @@ module nfb_lane_output
   output beat_t                       lane_beat_data
 );
 
+  localparam int SLICE_BITS = 32;
+  localparam int SLICES     = BEAT_BITS / SLICE_BITS;
+
   logic                 select_valid;
   logic [BANK_BITS-1:0] select_bank;
+  logic [BANK_BITS-1:0] slice_bank [SLICES];
   logic [BANK_BITS-1:0] grant_bank;
   logic                 hit;
 
@@ -51,6 +55,19 @@ module nfb_lane_output
       select_valid <= |grant;
       select_bank  <= grant_bank;
     end
+  end
+
+  // Each 32-bit slice of the data has its own copy of the select, so that no
+  // one select net spans the whole beat under the lane's spine segment.
+  for (genvar s = 0; s < SLICES; s++) begin : g_slice
+    nfb_select_copy #(
+      .WIDTH  (BANK_BITS)
+    ) u_select (
+      .clk    (clk),
+      .load   (!slot_phase),
+      .value  (grant_bank),
+      .select (slice_bank[s])
+    );
   end
 
   // ---------------------------------------------------------------------------
@@ -80,8 +97,10 @@ module nfb_lane_output
   // after the gate's clock.
   always_ff @(posedge clk) begin
     if (select_valid) begin
-      lane_beat_tag  <= beat_tag[select_bank*REQ_TAG_BITS +: REQ_TAG_BITS];
-      lane_beat_data <= beat_data[select_bank*BEAT_BITS +: BEAT_BITS];
+      lane_beat_tag <= beat_tag[select_bank*REQ_TAG_BITS +: REQ_TAG_BITS];
+      for (int s = 0; s < SLICES; s++) begin
+        lane_beat_data[s*SLICE_BITS +: SLICE_BITS] <= beat_data[slice_bank[s]*BEAT_BITS + s*SLICE_BITS +: SLICE_BITS];
+      end
     end
   end
 

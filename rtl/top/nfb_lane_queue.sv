@@ -4,33 +4,38 @@
 module nfb_lane_queue
   import nfb_pkg::*;
 (
-  input  logic                                   clk,
-  input  logic                                   rst_n,
+  input  logic     clk,
+  input  logic     rst_n,
 
   // from and to the lane's pin register
-  input  logic                                   input_valid,
-  input  node_t                                  input_node,
-  input  req_tag_t                               input_tag,
-  output logic                                   pop_return,
+  input  logic     input_valid,
+  input  node_t    input_node,
+  input  req_tag_t input_tag,
+  output logic     pop_return,
 
-  // occupancy from the lane head
-  input  logic                                   popped,
-  input  logic [$clog2(LANE_QUEUE_ENTRIES+1)-1:0] kept,
+  // registered pop from the lane head
+  input  logic     popped,
 
   // queue head
-  output node_t                                  head_node,
-  output req_tag_t                               head_tag,
-  output node_t                                  first_node,
-  output req_tag_t                               first_tag
+  output node_t    head_node,
+  output req_tag_t head_tag,
+  output node_t    first_node,
+  output req_tag_t first_tag
 );
 
-  localparam int COUNT_BITS = $clog2(LANE_QUEUE_ENTRIES + 1);
+  logic [LANE_QUEUE_ENTRIES-1:0] write_slot;
+  logic [LANE_QUEUE_ENTRIES-1:0] read_slot;
+  node_t                         slot_node [LANE_QUEUE_ENTRIES];
+  req_tag_t                      slot_tag [LANE_QUEUE_ENTRIES];
+  node_t                         second_node;
+  req_tag_t                      second_tag;
 
-  node_t    slot_node [LANE_QUEUE_ENTRIES];
-  req_tag_t slot_tag [LANE_QUEUE_ENTRIES];
+  function automatic logic [LANE_QUEUE_ENTRIES-1:0] rotate(input logic [LANE_QUEUE_ENTRIES-1:0] slot);
+    rotate = {slot[LANE_QUEUE_ENTRIES-2:0], slot[LANE_QUEUE_ENTRIES-1]};
+  endfunction
 
   // ---------------------------------------------------------------------------
-  // Pop return and head
+  // Pop return
   // ---------------------------------------------------------------------------
   // The credit arbitration pops late in the cycle, and the lane head registers
   // the pop. In the next cycle the entry behind the popped one is presented,
@@ -43,40 +48,61 @@ module nfb_lane_queue
     end
   end
 
-  assign head_node = popped ? slot_node[1] : slot_node[0];
-  assign head_tag  = popped ? slot_tag[1] : slot_tag[0];
-
-  // Slot 0 alone, which is the head of a lane that was not popped in the
-  // last cycle, such as a stalled head that is pushed to the pool
-  assign first_node = slot_node[0];
-  assign first_tag  = slot_tag[0];
-
   // ---------------------------------------------------------------------------
   // Slots
   // ---------------------------------------------------------------------------
-  // Slot 0 is the oldest. A pop shifts every slot forward, and an arriving
-  // request takes the first free slot after the shift.
-  for (genvar s = 0; s < LANE_QUEUE_ENTRIES; s++) begin : g_slot
-    node_t    shifted_node;
-    req_tag_t shifted_tag;
-
-    if (s + 1 < LANE_QUEUE_ENTRIES) begin : g_next
-      assign shifted_node = popped ? slot_node[s+1] : slot_node[s];
-      assign shifted_tag  = popped ? slot_tag[s+1] : slot_tag[s];
-    end else begin : g_last
-      assign shifted_node = slot_node[s];
-      assign shifted_tag  = slot_tag[s];
+  // The slots form a ring with one-hot read and write pointers. An arriving
+  // request is written where the write pointer stands, and nothing moves on a
+  // pop, so the slots' registers take only the lane's own input and stay off
+  // the pop that the steering registers far along the spine.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      write_slot <= LANE_QUEUE_ENTRIES'(1);
+    end else if (input_valid) begin
+      write_slot <= rotate(write_slot);
     end
+  end
 
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      read_slot <= LANE_QUEUE_ENTRIES'(1);
+    end else if (popped) begin
+      read_slot <= rotate(read_slot);
+    end
+  end
+
+  for (genvar s = 0; s < LANE_QUEUE_ENTRIES; s++) begin : g_slot
     always_ff @(posedge clk) begin
-      if (input_valid && (kept == COUNT_BITS'(s))) begin
+      if (input_valid && write_slot[s]) begin
         slot_node[s] <= input_node;
         slot_tag[s]  <= input_tag;
-      end else begin
-        slot_node[s] <= shifted_node;
-        slot_tag[s]  <= shifted_tag;
       end
     end
   end
+
+  // ---------------------------------------------------------------------------
+  // Head
+  // ---------------------------------------------------------------------------
+  // The read pointer moves a cycle after the pop, so the head is the slot
+  // behind it in the cycle after a pop. The first slot alone is the head of a
+  // lane that was not popped in the last cycle, such as a stalled head that
+  // is pushed to the pool.
+  always_comb begin
+    first_node  = '0;
+    first_tag   = '0;
+    second_node = '0;
+    second_tag  = '0;
+    for (int s = 0; s < LANE_QUEUE_ENTRIES; s++) begin
+      if (read_slot[s]) begin
+        first_node  = first_node | slot_node[s];
+        first_tag   = first_tag | slot_tag[s];
+        second_node = second_node | slot_node[(s + 1) % LANE_QUEUE_ENTRIES];
+        second_tag  = second_tag | slot_tag[(s + 1) % LANE_QUEUE_ENTRIES];
+      end
+    end
+  end
+
+  assign head_node = popped ? second_node : first_node;
+  assign head_tag  = popped ? second_tag : first_tag;
 
 endmodule

@@ -12,7 +12,6 @@ module nfb_steering
   input  logic [LANES-1:0]                  input_valid,
   input  logic [LANES*BANK_BITS-1:0]        input_bank,
   output logic [LANES-1:0]                  popped,
-  output logic [LANES*$clog2(LANE_QUEUE_ENTRIES+1)-1:0] kept,
   input  logic [LANES*NODE_BITS-1:0]        head_node,
   input  logic [LANES*REQ_TAG_BITS-1:0]     head_tag,
   input  logic [LANES*NODE_BITS-1:0]        first_node,
@@ -43,7 +42,6 @@ module nfb_steering
   localparam int REQUESTERS     = LANES + 1;
   localparam int FREE_BITS      = CREDIT_BITS + 2;
   localparam int STALL_BITS     = $clog2(PUSH_AFTER_CYCLES + 1);
-  localparam int KEPT_BITS      = $clog2(LANE_QUEUE_ENTRIES + 1);
 
   logic [LANES-1:0]              head_valid;
   logic [LANES*BANK_BITS-1:0]    head_bank;
@@ -54,6 +52,7 @@ module nfb_steering
   logic signed [FREE_BITS-1:0]   free [BANKS];
   logic signed [FREE_BITS-1:0]   free_left [BANKS];
   logic signed [FREE_BITS-1:0]   free_next [BANKS];
+  logic signed [FREE_BITS-1:0]   free_taken [BANKS][REQUESTERS+1];
   logic signed [FREE_BITS-1:0]   limit_step;
   logic [LIMIT_BITS-1:0]         limit;
   logic [REQUESTERS:0]           credit_above [BANKS];
@@ -71,6 +70,10 @@ module nfb_steering
   logic [ROOM_BITS-1:0]          admit_limit;
   logic signed [ROOM_BITS-1:0]   room_floor;
   logic                          admit_all;
+  logic                          admit_all_next;
+  logic                          admit_one_next;
+  logic [LANES-1:0]              stalled_next;
+  logic [LANES-1:0]              push_turn_next;
   logic                          admit_one;
   logic [LANES-1:0]              admit_turn;
   logic                          admit_move;
@@ -83,9 +86,12 @@ module nfb_steering
   logic                          push_move;
   logic [LANES-1:0]              push_select;
   logic [LANES-1:0]              push_candidate;
+  logic [LANES-1:0]              push_waiting;
   logic [LANES-1:0]              lane_win;
   logic [LANES-1:0]              steered_same [LANES];
-  logic [LANES-1:0]              steered_repeat [BANKS];
+  logic [LANES-1:0]              steered;
+  logic [LANES-1:0]              repeated;
+  logic [ROOM_BITS-1:0]          repeat_total;
   logic [CREDIT_BITS-1:0]        repeat_return [BANKS];
   logic [LANES-1:0]              head_kept;
   logic [LANES-1:0]              ride_open;
@@ -125,7 +131,6 @@ module nfb_steering
       .input_valid (input_valid[l]),
       .input_bank  (input_bank[l*BANK_BITS +: BANK_BITS]),
       .popped      (popped[l]),
-      .kept        (kept[l*KEPT_BITS +: KEPT_BITS]),
       .head_valid  (head_valid[l]),
       .head_bank   (head_bank[l*BANK_BITS +: BANK_BITS]),
       .head_pop    (head_pop[l])
@@ -168,15 +173,8 @@ module nfb_steering
   assign admit_limit = admit_all ? ROOM_BITS'(LANES) : ROOM_BITS'(admit_one);
   assign room_floor  = room_next - $signed(admit_limit);
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      admit_all <= 1'b1;
-      admit_one <= 1'b1;
-    end else begin
-      admit_all <= (room_floor >= $signed(ROOM_BITS'(LANES)));
-      admit_one <= (room_floor > 0);
-    end
-  end
+  assign admit_all_next = (room_floor >= $signed(ROOM_BITS'(LANES)));
+  assign admit_one_next = (room_floor > 0);
 
   // Near the limit one head a cycle is admitted, the lane of the registered
   // turn. The turn moves past its lane in the cycle after that lane enters,
@@ -189,9 +187,15 @@ module nfb_steering
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      admit_all  <= 1'b1;
+      admit_one  <= 1'b1;
       admit_turn <= LANES'(1);
-    end else if (admit_move) begin
-      admit_turn <= next_turn(head_valid & ~admit_turn, admit_turn);
+    end else begin
+      admit_all <= admit_all_next;
+      admit_one <= admit_one_next;
+      if (admit_move) begin
+        admit_turn <= next_turn(head_valid & ~admit_turn, admit_turn);
+      end
     end
   end
 
@@ -213,7 +217,9 @@ module nfb_steering
       end
     end
 
-    assign stalled[l]  = (stall_cycles[l] == STALL_BITS'(PUSH_AFTER_CYCLES));
+    assign stalled_next[l] = head_valid[l] && !head_pop[l] &&
+                             (stalled[l] || (stall_cycles[l] == STALL_BITS'(PUSH_AFTER_CYCLES - 1)));
+
     assign stalling[l] = head_valid[l] && (stall_cycles[l] >= STALL_BITS'(PUSH_AFTER_CYCLES - 1));
   end
 
@@ -223,17 +229,25 @@ module nfb_steering
   // is no longer stalling. A stalled lane was not popped in the last cycle
   // and still has its head, so the push reads registers only. The lane at
   // the push turn asks for no credit once stalled, so that the pool's write
-  // port, known late, stays off the credit arbitration.
-  assign push_candidate = push_turn & admit_open & stalled;
+  // port, known late, stays off the credit arbitration. The stalled flags
+  // and the stalled lane at the turn are registered from their next values,
+  // so that the credit requests read them from flops; the pop enters them
+  // last.
+  assign push_candidate = push_waiting & admit_open;
   assign push_select    = push_allowed ? push_candidate : '0;
-  assign push_valid  = |push_select;
-  assign push_move   = !(|(push_turn & stalling)) || push_valid;
+  assign push_valid     = |push_select;
+  assign push_move      = !(|(push_turn & stalling)) || push_valid;
+  assign push_turn_next = push_move ? next_turn(stalling & ~push_turn, push_turn) : push_turn;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      push_turn <= LANES'(1);
-    end else if (push_move) begin
-      push_turn <= next_turn(stalling & ~push_turn, push_turn);
+      push_turn    <= LANES'(1);
+      stalled      <= '0;
+      push_waiting <= '0;
+    end else begin
+      push_turn    <= push_turn_next;
+      stalled      <= stalled_next;
+      push_waiting <= push_turn_next & stalled_next;
     end
   end
 
@@ -281,8 +295,7 @@ module nfb_steering
   always_comb begin
     for (int l = 0; l < LANES; l++) begin
       for (int m = 0; m < LANES; m++) begin
-        ride_on[l][m] = ride_open[l] && ride_open[m] && steered_same[l][m] &&
-                        (head_bank[l*BANK_BITS +: BANK_BITS] == head_bank[m*BANK_BITS +: BANK_BITS]);
+        ride_on[l][m] = ride_open[l] && ride_open[m] && steered_same[l][m];
       end
       rider[l] = |ride_on[l];
     end
@@ -322,7 +335,8 @@ module nfb_steering
     // The winners number the requests or the free credits, whichever is
     // fewer, so their count is found in unary form from the requests and
     // the thresholds alone, beside the arbiter. Every possible count is
-    // taken off the free credits ahead of it, and the count selects.
+    // taken off the free credits ahead of it, the early returns of repeated
+    // nodes are added to each, and the count selects.
     assign taken_above[b] = request_above[b] & credit_above[b][REQUESTERS-1:0];
 
     always_comb begin
@@ -337,14 +351,14 @@ module nfb_steering
       end
     end
 
-    assign free_left[b] = free[b] + $signed(FREE_BITS'(credit_return[b*CREDIT_BITS +: CREDIT_BITS])) +
-                          $signed(FREE_BITS'(repeat_return[b])) + limit_step;
+    assign free_left[b] = free[b] + $signed(FREE_BITS'(credit_return[b*CREDIT_BITS +: CREDIT_BITS])) + limit_step;
 
     always_comb begin
       free_next[b] = '0;
       for (int k = 0; k <= REQUESTERS; k++) begin
+        free_taken[b][k] = free_left[b] - $signed(FREE_BITS'(k)) + $signed(FREE_BITS'(repeat_return[b]));
         if (taken_count[b][k]) begin
-          free_next[b] = free_next[b] | (free_left[b] - $signed(FREE_BITS'(k)));
+          free_next[b] = free_next[b] | free_taken[b][k];
         end
       end
     end
@@ -399,8 +413,9 @@ module nfb_steering
     returned_total = '0;
     entered_total  = '0;
     for (int b = 0; b < BANKS; b++) begin
-      returned_total = returned_total + ROOM_BITS'(credit_return[b*CREDIT_BITS +: CREDIT_BITS]) + ROOM_BITS'(repeat_return[b]);
+      returned_total = returned_total + ROOM_BITS'(credit_return[b*CREDIT_BITS +: CREDIT_BITS]);
     end
+    returned_total = returned_total + repeat_total;
     for (int l = 0; l < LANES; l++) begin
       entered_total = entered_total + ROOM_BITS'(entered[l]);
     end
@@ -448,14 +463,31 @@ module nfb_steering
   // most, so the repeats of the node that took a credit of their own give it
   // back in the next cycle, when the steered registers show them. The node
   // compares are made on the heads as the steered registers load them, and
-  // registered beside those, so the count starts from flops.
+  // registered beside those, so the count starts from flops. They take the
+  // bank bits as well, so that equal nodes are in one bank.
   always_ff @(posedge clk) begin
     for (int l = 0; l < LANES; l++) begin
       for (int m = 0; m < LANES; m++) begin
-        steered_same[l][m] <= (m < l) &&
-                              (head_node[l*NODE_BITS + BANK_BITS +: BANK_NODE_BITS] ==
-                               head_node[m*NODE_BITS + BANK_BITS +: BANK_NODE_BITS]);
+        steered_same[l][m] <= (m < l) && (head_node[l*NODE_BITS +: NODE_BITS] == head_node[m*NODE_BITS +: NODE_BITS]);
       end
+    end
+  end
+
+  // A lane is steered to one bank at most, and equal nodes share a bank,
+  // so a repeat is found without the bank and counted in its bank after.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      steered <= '0;
+    end else begin
+      steered <= lane_win;
+    end
+  end
+
+  always_comb begin
+    repeat_total = '0;
+    for (int l = 0; l < LANES; l++) begin
+      repeated[l]  = steered[l] && !rode[l] && (|(steered_same[l] & steered));
+      repeat_total = repeat_total + ROOM_BITS'(repeated[l]);
     end
   end
 
@@ -463,9 +495,7 @@ module nfb_steering
     always_comb begin
       repeat_return[b] = '0;
       for (int l = 0; l < LANES; l++) begin
-        steered_repeat[b][l] = steer_valid[b*LANES + l] && !rode[l] &&
-                               (|(steered_same[l] & steer_valid[b*LANES +: LANES]));
-        repeat_return[b] = repeat_return[b] + CREDIT_BITS'(steered_repeat[b][l]);
+        repeat_return[b] = repeat_return[b] + CREDIT_BITS'(repeated[l] && steer_valid[b*LANES + l]);
       end
     end
   end

@@ -47,7 +47,6 @@ module nfb_top
 
   localparam int TAGS_BITS       = LANES * REQ_TAG_BITS;
   localparam int TOP             = BANKS;
-  localparam int LANE_QUEUE_BITS = $clog2(LANE_QUEUE_ENTRIES + 1);
 
   // resets
   logic                             core_sync_rst_n;
@@ -78,7 +77,6 @@ module nfb_top
   logic [LANES-1:0]                 lane_popped;
   logic [LANES*BANK_BITS-1:0]       lane_input_bank;
   logic [LANES-1:0]                 queue_popped;
-  logic [LANES*LANE_QUEUE_BITS-1:0] queue_kept;
   logic [LANES*NODE_BITS-1:0]       head_node;
   logic [LANES*REQ_TAG_BITS-1:0]    head_tag;
   logic [LANES*NODE_BITS-1:0]       first_node;
@@ -312,7 +310,6 @@ module nfb_top
       .input_tag     (lane_input_tag[l*REQ_TAG_BITS +: REQ_TAG_BITS]),
       .pop_return    (lane_popped[l]),
       .popped        (queue_popped[l]),
-      .kept          (queue_kept[l*LANE_QUEUE_BITS +: LANE_QUEUE_BITS]),
       .head_node     (head_node[l*NODE_BITS +: NODE_BITS]),
       .head_tag      (head_tag[l*REQ_TAG_BITS +: REQ_TAG_BITS]),
       .first_node    (first_node[l*NODE_BITS +: NODE_BITS]),
@@ -330,7 +327,6 @@ module nfb_top
     .input_valid        (lane_input_valid),
     .input_bank         (lane_input_bank),
     .popped             (queue_popped),
-    .kept               (queue_kept),
     .head_node          (head_node),
     .head_tag           (head_tag),
     .first_node         (first_node),
