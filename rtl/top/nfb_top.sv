@@ -47,7 +47,6 @@ module nfb_top
 
   localparam int TAGS_BITS       = LANES * REQ_TAG_BITS;
   localparam int TOP             = BANKS;
-  localparam int LANE_QUEUE_BITS = $clog2(LANE_QUEUE_ENTRIES + 1);
 
   // resets
   logic                             core_sync_rst_n;
@@ -76,15 +75,12 @@ module nfb_top
   logic [LANES*NODE_BITS-1:0]       lane_input_node;
   logic [LANES*REQ_TAG_BITS-1:0]    lane_input_tag;
   logic [LANES-1:0]                 lane_popped;
-  logic [LANES-1:0]                 head_valid;
-  logic [LANES*BANK_BITS-1:0]       head_bank;
+  logic [LANES*BANK_BITS-1:0]       lane_input_bank;
   logic [LANES-1:0]                 queue_popped;
-  logic [LANE_QUEUE_BITS-1:0]       queue_kept [LANES];
   logic [LANES*NODE_BITS-1:0]       head_node;
   logic [LANES*REQ_TAG_BITS-1:0]    head_tag;
   logic [LANES*NODE_BITS-1:0]       first_node;
   logic [LANES*REQ_TAG_BITS-1:0]    first_tag;
-  logic [LANES-1:0]                 head_pop;
 
   // steering and pool
   logic [BANKS*LANES-1:0]           steer_valid;
@@ -302,18 +298,9 @@ module nfb_top
     );
   end
 
+  // The queues' heads sit in the steering, beside the credit arbitration.
   for (genvar l = 0; l < LANES; l++) begin : g_lane_queue
-    nfb_lane_head u_head (
-      .clk           (clk),
-      .rst_n         (top_rst_n),
-      .input_valid   (lane_input_valid[l]),
-      .input_bank    (lane_input_node[l*NODE_BITS +: BANK_BITS]),
-      .popped        (queue_popped[l]),
-      .kept          (queue_kept[l]),
-      .head_valid    (head_valid[l]),
-      .head_bank     (head_bank[l*BANK_BITS +: BANK_BITS]),
-      .head_pop      (head_pop[l])
-    );
+    assign lane_input_bank[l*BANK_BITS +: BANK_BITS] = lane_input_node[l*NODE_BITS +: BANK_BITS];
 
     nfb_lane_queue u_queue (
       .clk           (clk),
@@ -323,7 +310,6 @@ module nfb_top
       .input_tag     (lane_input_tag[l*REQ_TAG_BITS +: REQ_TAG_BITS]),
       .pop_return    (lane_popped[l]),
       .popped        (queue_popped[l]),
-      .kept          (queue_kept[l]),
       .head_node     (head_node[l*NODE_BITS +: NODE_BITS]),
       .head_tag      (head_tag[l*REQ_TAG_BITS +: REQ_TAG_BITS]),
       .first_node    (first_node[l*NODE_BITS +: NODE_BITS]),
@@ -338,13 +324,13 @@ module nfb_top
     .clk                (clk),
     .rst_n              (top_rst_n),
     .window_limit       (window_limit),
-    .head_valid         (head_valid),
-    .head_bank          (head_bank),
+    .input_valid        (lane_input_valid),
+    .input_bank         (lane_input_bank),
+    .popped             (queue_popped),
     .head_node          (head_node),
     .head_tag           (head_tag),
     .first_node         (first_node),
     .first_tag          (first_tag),
-    .head_pop           (head_pop),
     .bank_credit_return (bank_credit_return),
     .bank_credit_hold   (bank_credit_hold),
     .replay_request     (replay_request),
