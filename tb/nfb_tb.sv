@@ -28,6 +28,12 @@ module nfb_tb;
   // the 150 nodes of the window for the window's two edges and rare denials.
   localparam real BROADCAST_LANE_MIN   = 0.97;
   localparam int  LATENCY_REQUESTS     = 64;
+  localparam int  CANCEL_FILL_LATENCY  = 24;     // cycles from a miss to its fill
+  localparam int  CANCEL_FIRST         = -8;     // hit requests from 8 cycles before the fill is due
+  localparam int  CANCEL_LAST          = 1;      // to 1 cycle after, which spans the fill's slots
+  // The uncontended limit of 11 edges plus the two slots by which a fill
+  // delays the read that it cancels
+  localparam int  CANCEL_LIMIT         = 15;
   localparam int  STORM_STALL          = 500;
   localparam int  ADMITTED_MAX         = POOL_GROUPS + LANES * LANE_QUEUE;
   localparam int  STARVATION_BOUND     = 600;    // cycles a streaming lane waits, at most
@@ -1148,6 +1154,72 @@ module nfb_tb;
     if (u_model.max_latency + 1 > 11) begin
       error($sformatf("latency: beat 0 of an uncontended hit taken %0d edges after the request, the limit is 11",
                       u_model.max_latency + 1));
+    end
+
+    cancelled_hits(nodes);
+  endtask
+
+  // A hit of each bank is requested in each cycle around a fill of that bank,
+  // so one of them is looked up in the slot before the fill's write and its
+  // read is cancelled. Issued again two slots later, it must still deliver
+  // beat 0 within CANCEL_LIMIT edges. The model checks its data.
+  task automatic cancelled_hits(input logic [25:0] nodes[$]);
+    logic [25:0] miss_node;
+    logic [25:0] hit_node;
+    longint      seen;
+    longint      target;
+    int          mark;
+    int          edges;
+    int          longest;
+    int          cancelled;
+    string       what;
+
+    set_l1(CANCEL_FILL_LATENCY, CANCEL_FILL_LATENCY, 100);
+    for (int b = 0; b < BANKS; b++) begin
+      longest = 0;
+      cancelled = 0;
+      for (int d = CANCEL_FIRST; d <= CANCEL_LAST; d++) begin
+        miss_node = fresh_node(b, 20 + d - CANCEL_FIRST);
+        hit_node = nodes[4 * b + (d - CANCEL_FIRST) % 4];
+        what = $sformatf("hit of bank %0d requested %0d cycles from the fill of node %h", b, d, miss_node);
+
+        // Miss, then the hit timed against its fill
+        void'(issue((2 * b) % LANES, miss_node));
+        wait_miss(miss_node, 0, 200, seen);
+        if (seen < 0) begin
+          error($sformatf("%s: miss not taken by the L1", what));
+          drain(500, what);
+          continue;
+        end
+        target = seen + CANCEL_FILL_LATENCY + d;
+        while (cycle < target) begin
+          step();
+        end
+        mark = issue((2 * b + 1) % LANES, hit_node);
+        wait_mark(mark, 200, what);
+        drain(500, what);
+
+        if (beat0_cycle(mark) < 0) begin
+          continue;
+        end
+        edges = int'(beat0_cycle(mark) - mark_accept[mark]) + 1;
+        if (edges > longest) begin
+          longest = edges;
+        end
+        if (edges > 11) begin
+          cancelled++;
+        end
+        if (edges > CANCEL_LIMIT) begin
+          error($sformatf("%s: beat 0 taken %0d edges after the request, the limit with a cancelled read is %0d",
+                          what, edges, CANCEL_LIMIT));
+        end
+      end
+
+      $display("cancelled hits: bank %0d, %0d of %0d hits around a fill over 11 edges, longest %0d edges, limit %0d",
+               b, cancelled, CANCEL_LAST - CANCEL_FIRST + 1, longest, CANCEL_LIMIT);
+      if (cancelled == 0) begin
+        error($sformatf("cancelled hits: no hit of bank %0d took over 11 edges, so no fill cancelled a read", b));
+      end
     end
   endtask
 
