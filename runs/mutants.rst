@@ -128,3 +128,30 @@ Bank control: owner term of a listed replay        Needs an owner replay that mi
 Bank control: ring status hold                     The acknowledge still arrives through the
                                                    capture request path after a ring reset
 =================================================  ==============================================
+
+Draw of the timing rework
+=========================
+
+The runs ``rework_top`` and ``rework_bank`` took the RTL and bench of the
+top's timing rework (pool, steering and lane queues) with ``signoff run
+--only bench,mutants``. The top caught 26 of 30 (bar 26) and 15 of 20 in
+control (bar 14), the bank 28 of 30 and 16 of 20 in control. The bank draw's
+fill slot ``slot_c0`` stuck at 1 had survived an earlier draw of this
+rework. The ``latency`` run now times a hit of each bank around a fill of
+that bank, once for each offset from 8 cycles before the fill is due to 1
+cycle after. Beat 0 must come within 15 edges (11 edges and the two slots
+of a cancelled read, Specification 3.5 and 4.2), and at least one hit per
+bank must take longer than 11 edges, which shows that a fill cancelled its
+read. On a copy of the RTL with the term stuck at 1 the run failed with
+``beat 0 taken 17 edges after the request, the limit with a cancelled read
+is 15``, and the draw now kills the mutant. The latency run grew from 1,390
+to 3,870 cycles.
+
+The survivors differ from the draw of the mended request path in one row.
+The top's pool list link survivor is now a term of the rework,
+``!(order_pop[q] && !second_valid[q])`` inverted in ``g_next[13].link``.
+The inverted term leaves slot 13's link unwritten on a push without a pop,
+which can show only when a list of three or more groups runs through slot
+13 and its second slot is then loaded from that link. It has not been
+analysed further, and a test that builds such lists is missing. The other
+survivors and their reasons are those of the table above.
