@@ -91,4 +91,10 @@ bank_r12_cts           494f2d2   clock tree    -9.6      -23.1        4.9       
 bank_r12_groute        494f2d2   global route  -2.6      -6.9         7.4        0         n/a    32,059      bank_route_6.rst
 top_dp27               494f2d2   detail place  -205.7    -127,144.9   -23.5      n/a       n/a    80,376      top_place_4.rst
 top_st27               494f2d2   stitch        -239.8    -140,552.6   -23.6      n/a       n/a    81,062      top_place_4.rst
+bank_r13_route         7df8443   route         -17.5     -179.5       -0.9       n/a       0      32,059      bank_route_7.rst
+bank_r13_eco1          7df8443   routed ECO    -14.2     -47.6        0.9        n/a       0      32,082      bank_route_7.rst
+bank_r13_eco2          5399942   routed ECO    -7.1      -34.7        0.8        n/a       0      32,098      bank_route_7.rst
+bank_r13_ir_eco        5399942   sign-off      -7.1      -7.1         0.2        n/a       0      32,098      bank_route_7.rst
+top_dp30               none      detail place  -195.1    -114,960.3   -22.8      n/a       n/a    80,317      top_place_5.rst
+top_dp31               3c6bd94   detail place  -181.4    -1,968.0     -21.4      n/a       n/a    84,943      top_place_5.rst
 =====================  ========  ============  ========  ===========  =========  ========  =====  ==========  =======================

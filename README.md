@@ -28,16 +28,24 @@ on legal input (Design Review, section 5): credits count nodes, a denied
 lane is offered again from its oldest entry, the replay port wins credits
 in turn, misses go to the L1 in allocation order and fills match only taken
 misses, and conflict groups that wait for a way or a miss entry replay in
-the order they came. The window's write enables were then taken off the
-merge outcome for timing (494f2d2). All twelve bench runs pass at both
-levels at e08f218 (`runs/bench_faults_1.rst`). **No routed layout of the mended RTL
-exists yet.** Its partition pass `bank_r12` (494f2d2,
-`runs/bank_route_6.rst`) reads -9.6 ps at SS and +4.9 ps at FF at the tree
-stage, and -2.6 ps and +7.4 ps after global route without overflow. Its top (`top_dp27`, `runs/top_place_4.rst`) misses setup at
-detailed placement by 205.7 ps at SS, with 1,225 failing endpoints, most in
-the pool's replay search and the steering's credit counts, against the
-placement target of -42 ps. The routed passes and every figure
-of `signoff/pending` below are of the RTL before the mends.
+the order they came. A seventh mend ignores the pool's beat compare in a
+turn's first cycle, which had ended fresh turns early and held the
+workload's fill rate at 0.971. The top was then reworked for timing without
+adding a cycle to any rule (`runs/top_place_5.rst`). All bench runs pass at
+both levels at 3c6bd94.
+
+The mended partition `bank_r13` (`runs/bank_route_7.rst`) is routed with
+no violation and has taken its routed ECO, IR ECO and views. Its sign-off
+run on the first ECO passed every check but slack (setup -14.2 ps at SS
+at five of the window's `entry_valid` registers, hold +0.4 ps), the IR
+ECO's goal (0.257% against 0.25%) and the run record. The second ECO,
+with useful skew within the repair's margin, reads -7.1 ps at SS on its
+own extraction. The reworked top (`top_dp31`) reads TNS -1,968.0 ps at
+detailed placement with 17 endpoints below the -42 ps target: four scan
+output port paths before stitching, and 13 of the steering's free counts
+(-78.0 ps) from the window limit register. The top of the mended RTL is
+not yet routed, so the top's rows of `signoff/pending` below are still of
+`top_t25`.
 
 The partition's ninth pass (`bank_r9`, `runs/bank_route_5.rst`) was built by
 `make` at commit 2a35420, to GDS and its views. Its whole sign-off run
@@ -86,26 +94,26 @@ results, with the run and commit of each figure.
 |---|---|---|---|
 | Lane beats a cycle, broadcast, every placement of eight lanes on four nodes | at least 7.95 | 8.00 at each of 17 placements, every lane 1.00 (`runs/bench_faults_1.rst`) | bench `test=broadcast`, `fin_top`, e08f218 |
 | Hit latency, uncontended | at most 11 cycles | 10 | bench `test=latency`, `fin_top`, e08f218 |
-| Fill beats a cycle, workload | at least 0.95 | 0.971 | bench `test=workload`, `fin_top`, e08f218 |
-| Line and branch coverage of the RTL | at least 90% | 100%, 100% (one exclusion) | `make coverage`, e08f218 |
+| Fill beats a cycle, workload | at least 0.95 | 0.981 | bench `test=workload`, `rework_top`, 3c6bd94 |
+| Line and branch coverage of the RTL | at least 90% | 99.9%, 99.8% (one exclusion; one branch of the pool's second-slot update not reached) | `make coverage`, 3c6bd94 |
 | Bank setup WNS at placement, slow | at least -42 ps | -3.7 ps at detailed placement, -10.6 ps after scan stitching | `bank_r12`, 494f2d2, `runs/bank_route_6.rst` |
-| Top setup WNS at placement, slow | at least -42 ps | **-205.7 ps at detailed placement, 1,225 endpoints failing, after the request-path mends** (`top_dp27`, 494f2d2, `runs/top_place_4.rst`); before them -13.8 ps after scan stitching (functional paths met at detailed placement); frozen RTL -18.6 ps at detailed placement, -58.1 ps after stitching from a scan link load | `top_st17`, d3c8c75; `top_dp18`, `top_st18`, 258aa3a |
-| Bank setup / hold after routing | at least 0 | -8.2 ps / +4.3 ps; ECO trials on its route -4.7 ps / +3.0 ps (`bank_r9_eco1`) and -5.9 ps (`bank_r9_eco2`) | `bank_r9` sign-off run; built at 2a35420, run at 090319b; trials at e59a1f9, `runs/bank_eco_1.rst` |
+| Top setup WNS at placement, slow | at least -42 ps | **-78.0 ps on the functional paths after the timing rework, 17 endpoints below -42 ps (13 free counts from the window limit register, 4 scan output port paths before stitching), TNS -1,968.0 ps** (`top_dp31`, `runs/top_place_5.rst`); after the request-path mends -205.7 ps with 927 endpoints below -42 ps (`top_dp27`, 494f2d2) | `top_dp31`, 3c6bd94; `top_dp27`, 494f2d2 |
+| Bank setup / hold after routing | at least 0 | -14.2 ps / +0.4 ps at sign-off on the first routed ECO; -7.1 ps / +0.8 ps on the second ECO's own extraction | `bank_r13`, sign-off run at 7df8443; second ECO at 5399942, `runs/bank_route_7.rst` |
 | Bank clock pin slew, TT | at most 60 ps | 32.3 ps | `bank_r9` sign-off run |
 | Top setup / hold after routing | at least 0 | -59.5 ps / -7.2 ps | `top_t25` sign-off run; stages to route cc53bff, ECO and fill 5bb7f15 |
 | Clock insertion / skew across the hierarchy, slow | at most 595 ps / 100 ps | 459.8 ps / 94.6 ps (72.3 ps at TT, 59.1 ps at FF) | `make top-clock-check` on `top_t25` with `bank_r8` |
 | Top IR drop, routed | 1.9% | 0.749% VDD, 0.768% VSS at the bumps over the virus phase (fill phase 1.030% / 0.905%); 0.680% / 0.637% after the IR ECO; `ir.tcl` 1.41% / 1.49% at the 165 mW estimate (estimates) | `top_t25` with `bank_r8`, sign-off `ir` at 090319b, `runs/top_ir_2.rst`; `top_t25_ir_eco` at 00b7a15, `runs/ir_eco_1.rst` |
-| Bank clock skew, slow | at most 80 ps | 40.3 ps (220.8 to 261.1 ps) | `make bank-clock-check` on `bank_r9` |
+| Bank clock skew, slow | at most 80 ps | 60.0 ps (232.3 to 292.3 ps) | `make bank-clock-check` on `bank_r13`'s IR ECO, 5399942 |
 | Bank cells (own) | about 26,000 | 26,332 at first synthesis | `runs/sizing.rst`, 8d1834f |
 | Top cells (own) | about 18,000 | 41,422 at first synthesis | `runs/sizing.rst`, 76c1e7a |
 | Bank utilization at floorplan | 54% | 54.6% on the frozen outline | `bank_r6`, a5defda |
-| SLVT share, bank | at most 28% | 7.6% (utilization 60.7%) | `make bank-utilization-check` on `bank_r9` |
+| SLVT share, bank | at most 28% | 9.4% (utilization 58.7%) | `make bank-utilization-check` on `bank_r13`'s IR ECO, 5399942 |
 | SLVT share, top | at most 28% | 6.4% (utilization 42.5% of the core) | `make top-utilization-check` on `top_t25` |
-| Bank IR drop, routed | 0.5% | 0.310% VDD, 0.268% VSS over the virus phase; 0.244% / 0.229% after the IR ECO (estimates) | `bank_r9` sign-off run; `bank_r9_ir_eco` at 00b7a15, `runs/ir_eco_1.rst` |
+| Bank IR drop, routed | 0.5% | 0.257% (1.8 mV) after the IR ECO, against its goal of 0.25% (estimate) | `bank_r13` sign-off run at 5399942, `runs/bank_route_7.rst` |
 | Power over the virus phase | estimate 130 to 170 mW | top 136.9 mW with partitions of 18.06 mW, about 156 mW with the fill path (estimates); `bank_r9` 18.10 mW | `top_t25` with `bank_r8` at 090319b, `runs/top_ir_2.rst`; `bank_r9` sign-off run |
 | Top IR drop on the floorplan grid | 1.9% | 0.60% floorplan, 1.49% VDD and 1.57% VSS on the placed cells (estimate) | `runs/top_ir_1.rst`, placement of `top_dp15` on the grid of this commit |
-| Top mutants caught, all / control | 26 of 30 / 14 of 20 | 26 of 30 / 15 of 20 | `fin_top`, `runs/mutants.rst`, e08f218 |
-| Bank mutants caught, all / control | 26 of 30 / 14 of 20 | 28 of 30 / 16 of 20 | `fin_bank`, `runs/mutants.rst`, e08f218 |
+| Top mutants caught, all / control | 26 of 30 / 14 of 20 | 26 of 30 / 15 of 20 | `rework_top`, `runs/mutants.rst`, 3c6bd94 |
+| Bank mutants caught, all / control | 26 of 30 / 14 of 20 | 28 of 30 / 16 of 20 | `rework_bank`, `runs/mutants.rst`, 3c6bd94 |
 
 ## Build and test
 
