@@ -145,14 +145,11 @@ project needs, not part of the repository.
 
 ## Open items
 
-- The bank (`bank_r9`) misses setup by 8.2 ps at SS into the enable of a
-  clock gate in the window (`u_window/g_entry[0].u_tags_gate.u_icg_copy1`),
-  whose clock arrives 115 ps before its launching register's. ECO trials
-  with upsizing reach -4.7 and -5.9 ps on its route, where the worst path
-  becomes the `fill_valid` port path into a register 80 um from its pin. A
-  placement region for the control inputs' registers gained 1 to 7 ps on
-  their paths and lost 6 ps on the lane inputs at global route
-  (`runs/bank_eco_1.rst`).
+- The mended bank (`bank_r13`) misses setup by 7.1 ps at SS at
+  `u_window/entry_valid[3]`, which the ECO's useful skew kept off for its
+  hold slack, and hold by 2.4 ps at SS from the `fill_valid` port, which
+  the ECO's hold repair does not read at that corner. Its IR ECO reads
+  0.257% against its goal of 0.25% (`runs/bank_route_7.rst`).
 - A router session on a routed level goes over the whole level however few
   nets change. With the wires of unchanged nets now kept through the
   incremental route's end, its first pass on `bank_r9`'s ECO left 1,547
@@ -164,13 +161,10 @@ project needs, not part of the repository.
 - The ECO's detailed routing runs in sessions of its own. A session that
   stops at a pin without an access point (DRT-1231) is followed by a new one
   that routes that net again from its guides, up to `ECO_ROUTE_ATTEMPTS`
-  (3), and each added net is listed in `reports/eco.added_nets.txt`. Kept
-  wires that cross a global-routing cell edge inside a pin shape, the cause
-  of such a stop on the partition's ECO at 4d5f6cc, are dropped and routed
-  again before the first session. On that database the retry was seen to
-  start a second session, and with the 19 such wires dropped the first
-  session passed the router iteration where it had stopped (370 violations
-  after it). No ECO with these changes has yet run to its end.
+  (3). Kept wires that cross a global-routing cell edge inside a pin shape
+  are dropped and routed again before the first session. Both ECOs of
+  `bank_r13` dropped 25 such wires and routed in their first session with no
+  violation.
 - The IR ECO at the top moves hold by up to 0.5 ps through the new straps'
   coupling (one more endpoint at 0.0 ps at SS on `top_t25`), and M8 has no
   free track for straps (`runs/ir_eco_1.rst`).
@@ -194,11 +188,11 @@ project needs, not part of the repository.
 - The top's detailed route took 2 h 54 min in `top_t25`; with the partition
   and both sign-off runs, a rebuild from a clean checkout is estimated at
   7 h 25 min against the 6 hours it must take (`runs/runtime_1.rst`).
-- The top's pop loop, from a lane queue head's `popped` register through
-  the steering's request counts into its free counts, is some thirty cells
-  deep and set the worst path of `top_t24` at global route (-63.5 ps); in
-  `top_t25` it is no longer the worst. A
-  form that selects the next count by the request count was proven equal
-  and gained 33 ps on the free counts in logic-only timing, but the mapper
-  then made the same loop's replay-grant branch 56 ps slower, so the RTL
-  stayed frozen (`runs/top_route_3.rst`).
+- The reworked top's free counts take the window limit's change in the
+  cycle in which the configuration register changes, -78.0 ps at placement
+  (`top_dp31`). Taken from registers a cycle later, the step would leave the
+  counts' own arithmetic alone on the path; that change has not been made.
+- Coverage does not reach the pool's second-slot update on a push to a
+  list that already holds a second group (`nfb_pool.sv`, line 618), and the
+  mutant of slot 13's list link survives (`runs/mutants.rst`). No bench run
+  is known to build a pool list of three groups.
