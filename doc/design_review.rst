@@ -207,6 +207,11 @@ No.  Weakness                                How found                   Figure
      of 2,000 cycles, depending on the       ahead of that section       e08f218 the same order
      state the section starts from. The                                  passes. Not part of the
      cause was not traced.                                               run as committed
+14   The bench builds no pool list of three  ``make coverage`` and the   One branch not reached
+     groups, so a list's second-slot update  top's mutant draw at        (``nfb_pool.sv``, line
+     on a push to a list that already holds  3c6bd94                     618); the mutant of slot
+     a second group is never taken, and a                                13's list link survives.
+     wrong link there would go unseen.                                   No run added yet
 ===  ======================================  ==========================  ==========================
 
 4 Review of the first full pass
