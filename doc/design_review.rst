@@ -361,13 +361,13 @@ No.  Fault                                   Mend                               
      covered more than their reasons.        and the ring reset's entry limited    ``crossings`` check, which
                                              by ``to``.                            fails with a register
                                                                                    left out of the list
-9    A conflict list's new turn could end   The beat compare of the followed      Assertion
-     in its first cycle on a beat of an     request is ignored in a turn's first  ``served_by_own_tag`` in
-     earlier request of the same lane,      cycle, while it still holds the last  ``workload``,
-     compared against the last turn's tag.  turn's tag.                           ``fill_race``,
-     The workload's fill rate fell to                                             ``miss_fairness``,
-     0.971 beats a cycle.                                                         ``miss_storm`` and
-                                                                                  ``reset``; fill rate
-                                                                                  0.981 after the mend
+9    A conflict list's new turn could end    The beat compare of the followed      Assertion
+     in its first cycle on a beat of an      request is ignored in a turn's first  ``served_by_own_tag`` in
+     earlier request of the same lane,       cycle, while it still holds the last  ``workload``,
+     compared against the last turn's tag.   turn's tag.                           ``fill_race``,
+     The workload's fill rate fell to 0.971                                        ``miss_fairness``,
+     beats a cycle.                                                                ``miss_storm`` and
+                                                                                   ``reset``; fill rate 0.981
+                                                                                   after the mend
 ===  ======================================  ====================================  ==========================
 

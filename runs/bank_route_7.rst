@@ -2,9 +2,9 @@
 .. bank_route_7.rst  Routed partition of the mended request path
 .. ----------------------------------------------------------------------------
 
-==========================================
+===========================================
 Routed partition of the mended request path
-==========================================
+===========================================
 
 1 Run
 =====
