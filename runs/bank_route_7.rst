@@ -112,6 +112,12 @@ reads 60.0 ps of skew at SS (232.3 to 292.3 ps over 3,238 registers),
 46.4 ps at TT and 38.4 ps at FF, against 80 ps. The utilization check reads
 58.7% of the core.
 
+The same database was run again at d086f53 with ``--record``, on the
+bench of the top's timing rework (fill rate 0.981). It gave ``SIGNOFF OPEN
+nfb_bank.ir_eco``: the setup, hold and IR misses above stand in
+``signoff/pending``, every other check passed, and the run's figures are in
+``runs/signoff.csv`` (18.61 mW over the virus phase, an estimate).
+
 5 Next
 ======
 
