@@ -35,29 +35,17 @@ adding a cycle to any rule (`runs/top_place_5.rst`). All bench runs pass at
 both levels at 3c6bd94.
 
 The mended partition `bank_r13` (`runs/bank_route_7.rst`) is routed with
-no violation and has taken its routed ECO, IR ECO and views. Its sign-off
-run on the first ECO passed every check but slack (setup -14.2 ps at SS
-at five of the window's `entry_valid` registers, hold +0.4 ps), the IR
-ECO's goal (0.257% against 0.25%) and the run record. The second ECO,
-with useful skew within the repair's margin, reads -7.1 ps at SS on its
-own extraction. The reworked top (`top_dp31`) reads TNS -1,968.0 ps at
+no violation and has taken its routed ECO, with useful skew, its IR ECO and
+views. Its recorded sign-off run gives SIGNOFF OPEN: setup misses by 7.1 ps
+and hold by 2.4 ps at SS, and the IR ECO's goal by 0.007% (0.257% against
+0.25%), each on `signoff/pending`, and every other check passes. The scan
+shift and the project's own checks pass on it (clock skew 60.0 ps).
+The reworked top (`top_dp31`) reads TNS -1,968.0 ps at
 detailed placement with 17 endpoints below the -42 ps target: four scan
 output port paths before stitching, and 13 of the steering's free counts
 (-78.0 ps) from the window limit register. The top of the mended RTL is
 not yet routed, so the top's rows of `signoff/pending` below are still of
 `top_t25`.
-
-The partition's ninth pass (`bank_r9`, `runs/bank_route_5.rst`) was built by
-`make` at commit 2a35420, to GDS and its views. Its whole sign-off run
-(recorded in `runs/signoff.csv`, power window on the workload's virus
-phase) passes every check but slack: setup misses by 8.2 ps at SS at 5 of
-6,549 endpoints, into the enable of a clock gate in the window. The project's
-own checks pass on it (clock skew 40.3 ps, utilization 60.7%, SLVT 7.6%,
-reset simulation, scan shift). ECO trials on its route with upsizing
-(`runs/bank_eco_1.rst`) read -4.7 ps at sign-off, and -5.9 ps with the
-ECO as committed, which now keeps the wires of unchanged nets through the
-incremental route's end; the worst path is then the `fill_valid` port path,
-whose capture register stands 80 um from its pin.
 
 The last routed top is `top_t25` on `bank_r8` (`runs/top_route_5.rst`):
 SIGNOFF OPEN on slack (setup -59.5 ps at SS from the L1 input
