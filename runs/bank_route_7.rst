@@ -126,3 +126,9 @@ buffer, and the ECO's hold repair must read the slow corner as well as the
 fast one. ``entry_valid[3]`` needs either a lower hold bound for the skew
 cell, with hold repair behind it, or the window's entry list taken off the
 ``u_input`` lane registers' OR tree. Neither has been tried.
+
+The IR ECO database of ``bank_r13``, drawn by ``flow/scripts/image.tcl`` and
+``flow/scripts/image.py`` (the same scripts as ``make bank-image``, run by
+hand on that stage), is below.
+
+.. image:: nfb_bank_route_r13.png

@@ -7,7 +7,7 @@ each node to every lane that asked for it. It is built in ASAP7 for 1.2 GHz at
 the slow corner as one top level (`nfb_top`) and one hardened partition
 (`nfb_bank`) placed four times.
 
-![Routed node store bank](runs/nfb_bank_route_r8.png)
+![Routed node store bank](runs/nfb_bank_route_r13.png)
 
 ![Routed top level, partitions as abstracts](runs/nfb_top_route_t25.png)
 
