@@ -16,20 +16,20 @@ the RTL at d3a8a2e and was stopped during its tree stage. ``bank_r12`` took
 and is the pass recorded below. Setup is at SS with ideal clocks up to scan
 stitching and propagated clocks after the tree, hold at FF.
 
-=============  ========  ==============  ========  ===========  =========
-Run            Commit    Stage           WNS (ps)  TNS (ps)     Hold (ps)
-=============  ========  ==============  ========  ===========  =========
-bank_r11       d3a8a2e   global place    -19.9     -1,925.2     -1.8
-bank_r11       d3a8a2e   detail place    -25.3     -3,017.1     -1.5
-bank_r11       d3a8a2e   stitch          -41.2     -9,973.7     1.6
-bank_r11       d3a8a2e   tree, unrepaired -89.4    -47,401.3    -29.9
-bank_r12       494f2d2   global place    -4.7      -4.7         -1.8
-bank_r12       494f2d2   detail place    -3.7      -3.7         -1.8
-bank_r12       494f2d2   stitch          -10.6     -190.1       2.0
-bank_r12       494f2d2   tree, unrepaired -69.9    -12,138.4    -36.2
-bank_r12       494f2d2   tree            -9.6      -23.1        4.9
-bank_r12       494f2d2   global route    -2.6      -6.9         7.4
-=============  ========  ==============  ========  ===========  =========
+=============  ========  ================  ========  ===========  =========
+Run            Commit    Stage             WNS (ps)  TNS (ps)     Hold (ps)
+=============  ========  ================  ========  ===========  =========
+bank_r11       d3a8a2e   global place      -19.9     -1,925.2     -1.8
+bank_r11       d3a8a2e   detail place      -25.3     -3,017.1     -1.5
+bank_r11       d3a8a2e   stitch            -41.2     -9,973.7     1.6
+bank_r11       d3a8a2e   tree, unrepaired  -89.4     -47,401.3    -29.9
+bank_r12       494f2d2   global place      -4.7      -4.7         -1.8
+bank_r12       494f2d2   detail place      -3.7      -3.7         -1.8
+bank_r12       494f2d2   stitch            -10.6     -190.1       2.0
+bank_r12       494f2d2   tree, unrepaired  -69.9     -12,138.4    -36.2
+bank_r12       494f2d2   tree              -9.6      -23.1        4.9
+bank_r12       494f2d2   global route      -2.6      -6.9         7.4
+=============  ========  ================  ========  ===========  =========
 
 2 The window's merge path
 =========================

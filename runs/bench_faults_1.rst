@@ -31,16 +31,16 @@ beats a cycle and 1.00 beats a cycle to every lane (limit 7.95).
 The longest waits, from a request's acceptance to its first beat, are
 listed below with the run's bar.
 
-=========================================================  ============  ===========  ======
-Case                                                       Run           Longest      Bar
-=========================================================  ============  ===========  ======
-Lane 4 alone on banks 0, 1 and 2, 0.497 nodes a cycle      fairness      75 cycles    600
-Lane 1 alone on banks 3 and 1, 0.497 nodes a cycle         fairness      48 cycles    600
-Two lanes on one bank, 16 open a lane, each bank in turn   fairness      39 cycles    256
-Eight lanes on one set, 12,000 cycles, 575 delivered       miss_fairness 4,639 cycles 8,200
-Misses of one bank, ``l1_miss_ready`` one cycle in 40      miss_fairness 2,631 cycles 5,120
-Eight lanes streaming hits to a full window, each bank     fill_race     205 cycles   --
-=========================================================  ============  ===========  ======
+=========================================================  =============  ============  ======
+Case                                                       Run            Longest       Bar
+=========================================================  =============  ============  ======
+Lane 4 alone on banks 0, 1 and 2, 0.497 nodes a cycle      fairness       75 cycles     600
+Lane 1 alone on banks 3 and 1, 0.497 nodes a cycle         fairness       48 cycles     600
+Two lanes on one bank, 16 open a lane, each bank in turn   fairness       39 cycles     256
+Eight lanes on one set, 12,000 cycles, 575 delivered       miss_fairness  4,639 cycles  8,200
+Misses of one bank, ``l1_miss_ready`` one cycle in 40      miss_fairness  2,631 cycles  5,120
+Eight lanes streaming hits to a full window, each bank     fill_race      205 cycles    --
+=========================================================  =============  ============  ======
 
 In the ``fairness`` run the beat 0s of a lane's run of hits in one bank also
 came at most 4 cycles apart once a node of another bank put in among them

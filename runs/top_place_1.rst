@@ -2,7 +2,7 @@
 .. top_place_1.rst  First placements of the top level
 .. ----------------------------------------------------------------------------
 
-==================================
+================================
 Runs top_gp1 to top_dp4: the top
 ================================
 
