@@ -195,9 +195,11 @@ A newly filled way could be evicted     The way stays protected until the group 
 before its requester reads it           miss has delivered to all its lanes, or until an
                                         invalidate.
 The admission limit is reached          No lane request enters a window or the queue while the
-                                        queue's groups and the windows' entries number 64, or
-                                        while credits of groups taken from the banks are still
-                                        in flight (Specification, section 3.1). Replays and
+                                        queue's groups and the windows' entries number 56, each
+                                        group counted once, or while credits of groups taken
+                                        from the banks are still in flight. The other eight
+                                        slots are kept for the replayed heads of the queue's
+                                        conflict lists (Specification, section 3.1). Replays and
                                         pushes from the banks continue. Lane queues fill and
                                         ``lane_req_ready`` falls. Nothing is lost.
 A bank is invalidated under traffic     Its credits are withheld at once. Its hits are

@@ -231,7 +231,7 @@ which lets a lane transfer a request in every cycle. In each cycle every queue h
 bank has a credit. The steered request is registered at the top, crosses the spine and is
 registered again at the bank's pins. The top keeps ``free[b]``, the configured window limit less
 the bank's occupied entries and the requests in flight to it. The count follows a change of the
-limit and falls below zero when the limit is lowered under the entries in use. Bank b has a credit
+limit two cycles after it and falls below zero when the limit is lowered under the entries in use. Bank b has a credit
 while ``free[b]`` is above zero and the bank is not withholding credits. A head that was not
 popped in the previous cycle still holds the node that the steered registers loaded, and rides on
 the lowest such head of the same node and bank that asks for a credit. A rider asks for no credit
@@ -259,18 +259,22 @@ the window checks that every node and group is offered an entry, and one in the 
 ``free[b]`` never exceeds the limit.
 
 Admission keeps the groups in the deferral queue plus the occupied window entries of all banks at
-or below 64. The top counts the groups in the queue plus the credits in use at all banks, and a lane
-request counts at once when it enters the system, a window or the queue. Every head is admitted
+or below 64, with a replayed list head counted in both, since it keeps its slot while it holds an
+entry (section 3.2). The queue has at most eight list heads, two a bank, so the top counts every
+group once, as the groups in the queue plus the credits in use at all banks, and keeps that count at
+or below 56, which leaves one place for each list head. A lane request counts at once when it
+enters the system, a window or the queue. Every head is admitted
 while at least eight places remain beyond the heads that may enter in the current cycle, one head a
 cycle is admitted while fewer remain, and none when no place remains. A rider takes no place, as it
 shares the entry or group of another request. Near the limit the lanes are
 admitted in turn, and the turn moves on in the cycle after its lane enters, so a lane may enter twice
 in a row. A replay moves a group
 without changing the count. A group accepted from a bank counts in the queue at once but leaves
-the credits in use only when its entry's credit returns, so the counted sum may exceed 64 by the credits
-still in flight, which holds admission until they return. The real occupancy stays at or below 64,
-so every group that a bank holds has a free slot and the queue cannot fill while a bank waits on
-it.
+the credits in use only when its entry's credit returns, so the counted sum may exceed 56 by the credits
+still in flight, which holds admission until they return. The slots in use plus the occupied
+entries thus stay at or below 64 at every window limit. Every group that a bank holds occupies an
+entry, so it finds a free slot, a replayed head's miss group included, and the queue cannot fill
+while a bank waits on it.
 
 A head that has waited ``PUSH_AFTER_CYCLES`` = 7 cycles without being steered, for want of a credit
 or of admission, is written to the queue as a one-lane conflict group, ready at once, in the first
@@ -304,11 +308,12 @@ The conflict groups that a bank defers for want of a way of their set, and those
 want of a miss entry, are kept in two lists for that bank, in the order in which they first came,
 and only each list's head is offered. A group that waits for a miss entry therefore never waits
 behind one that waits for a way. While replayed
-the head keeps its slot and the top follows the lowest lane of its group with that lane's tag,
+the head keeps its slot, so it holds a slot and a window entry at once, for which admission keeps a
+place (section 3.1). The top follows the lowest lane of its group with that lane's tag,
 which no other open request carries. A group that the bank defers with that lane and tag is the
 head coming back. As a conflict group it is written into the head's slot and keeps its place, and
-as a miss group it ends the head's turn, as does a beat for that lane and tag on the bank's beat
-bus. A conflict group that carries the heads of both lists of its bank, after a merge in the
+as a miss group it takes a free slot and ends the head's turn, whose slot is then released. A beat
+for that lane and tag on the bank's beat bus ends the turn as well. A conflict group that carries the heads of both lists of its bank, after a merge in the
 window, goes back into the way list's head and ends the other head's turn. Since a kept way or
 miss entry goes only to a listed replay (section 2.3), a group in a list is passed by at most one
 allocation of what it waits for for each group ahead of it in that list, and by the listed heads

@@ -42,6 +42,11 @@ module nfb_steering
   localparam int REQUESTERS     = LANES + 1;
   localparam int FREE_BITS      = CREDIT_BITS + 2;
   localparam int STALL_BITS     = $clog2(PUSH_AFTER_CYCLES + 1);
+  // A list head keeps its pool slot while it is replayed, so each of the
+  // pool's two conflict lists a bank can hold a slot and a window entry at
+  // once. Admission keeps one place for each of them.
+  localparam int HEAD_PLACES    = 2 * BANKS;
+  localparam int ADMIT_PLACES   = POOL_SLOTS - HEAD_PLACES;
 
   logic [LANES-1:0]              head_valid;
   logic [LANES*BANK_BITS-1:0]    head_bank;
@@ -55,6 +60,7 @@ module nfb_steering
   logic signed [FREE_BITS-1:0]   free_taken [BANKS][REQUESTERS+1];
   logic signed [FREE_BITS-1:0]   limit_step;
   logic [LIMIT_BITS-1:0]         limit;
+  logic [LIMIT_BITS-1:0]         limit_applied;
   logic [REQUESTERS:0]           credit_above [BANKS];
   logic [REQUESTERS-1:0]         request_above [BANKS];
   logic [REQUESTERS-1:0]         taken_above [BANKS];
@@ -154,15 +160,20 @@ module nfb_steering
   end
 
   // The limit is copied beside the free counts, which follow its changes.
+  // The step between the copy and the configured limit is registered, so the
+  // free counts read it from a flop and follow a change one cycle after the
+  // copy. limit_applied is the limit that the free counts then follow.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      limit <= LIMIT_BITS'(WINDOW_ENTRIES);
+      limit         <= LIMIT_BITS'(WINDOW_ENTRIES);
+      limit_applied <= LIMIT_BITS'(WINDOW_ENTRIES);
+      limit_step    <= '0;
     end else begin
-      limit <= window_limit;
+      limit         <= window_limit;
+      limit_applied <= limit;
+      limit_step    <= $signed(FREE_BITS'(window_limit)) - $signed(FREE_BITS'(limit));
     end
   end
-
-  assign limit_step = $signed(FREE_BITS'(window_limit)) - $signed(FREE_BITS'(limit));
 
   // ---------------------------------------------------------------------------
   // Admission
@@ -395,8 +406,10 @@ module nfb_steering
   // ---------------------------------------------------------------------------
   // Room left under the pool size
   // ---------------------------------------------------------------------------
-  // room = 64 - (groups in the pool + credits in use), counting lanes that
-  // entered up to two cycles ago. A group written from a bank counts twice
+  // room = 56 - (groups in the pool + credits in use), counting lanes that
+  // entered up to two cycles ago. Each group counts once, and a replayed list
+  // head, which keeps its slot and holds a credit, takes one of the eight
+  // places kept for the list heads. A group written from a bank counts twice
   // until its entry's credit returns, which only errs low. The returns are
   // counted a cycle late, which errs low as well.
   always_ff @(posedge clk) begin
@@ -425,7 +438,7 @@ module nfb_steering
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      room <= ROOM_BITS'(POOL_SLOTS);
+      room <= ROOM_BITS'(ADMIT_PLACES);
     end else begin
       room <= room_next;
     end
@@ -525,7 +538,7 @@ module nfb_steering
   for (genvar b = 0; b < BANKS; b++) begin : g_credit_check
     credits_within_limit: assert property (
       @(posedge clk) disable iff (!rst_n || !checks_on)
-      free[b] <= $signed(FREE_BITS'(limit))
+      free[b] <= $signed(FREE_BITS'(limit_applied))
     );
   end
 `endif
