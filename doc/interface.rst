@@ -239,7 +239,7 @@ Port                  Core reset alone                             Ring reset al
 ``l1_miss_*``         Valid low from the first edge.               Unchanged
 ``l1_fill_ready``     Low from the first edge. High again at the   Unchanged, high
                       fifth or sixth edge after ``rst_n`` rises.
-``ring_out``          Unchanged                                    Low from the third
+``ring_out``          Unchanged                                    Low from the first
                                                                    ``ring_clk`` edge, and until a
                                                                    shift or a capture after the
                                                                    release

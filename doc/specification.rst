@@ -196,14 +196,15 @@ taken again. The other banks keep running. An invalidate loaded while one runs i
 bank starts again when that one ends.
 
 An invalidate ends at most 8 cycles after both its window is empty and the last of the bank's
-outstanding misses has completed. The window is empty within 6 x (7 x R + ``WINDOW_ENTRIES`` + 8)
+outstanding misses has completed. The window is empty within 6 x (7 x R + 2 x ``WINDOW_ENTRIES`` + 8)
 cycles of the start, R being the lane requests that it holds, once the top takes the held groups
-as they are presented. For a full window of 10 entries with eight lanes each that is 3,468
+as they are presented. For a full window of 10 entries with eight lanes each that is 3,528
 cycles. A bank is denied a lane at most three times in a row (section 3.5), so the lane requests
 take at most 4 x R offers, of which at most 3 x R are denied. Every issue offers a lane, except a
 lookup that moves its entry out of the window (one an entry), a read that a fill cancels (at most
-eight) and an issue picked in the slot after a denial that finds all its lanes held back when its
-offer is formed (at most one a denial). An issue follows the one before within three slots,
+eight), an issue picked in the slot after a denial that finds all its lanes held back when its
+offer is formed (at most one a denial) and an entry picked in the cycle after its allocation whose
+lanes are all held back (at most once an entry). An issue follows the one before within three slots,
 because an entry waits two slots after its read and the oldest entry denied a lane is never held
 back.
 
@@ -623,9 +624,9 @@ when a request rises. An acknowledge cut short by a reset lasts less than one
 with the staged value. The length is set at eight cycles, of which the block needs three, so that
 the L1 has eight cycles of asserted reset for its cancel.
 
-The ring reset reaches every ``ring_clk`` register at the third edge after it falls, and the
-synchronizer holds it for two edges after it rises, so tree stage 2 stays low over at least four
-edges. Two cycles of assertion make the reset independent of the synchronizer flops' pulse width.
+The ring reset reaches every ``ring_clk`` register at the third edge after it falls, and the tail
+segment, which drives ``ring_out``, at the first. The synchronizer holds it for two edges after
+it rises, so tree stage 2 stays low over at least four edges. Two cycles of assertion make the reset independent of the synchronizer flops' pulse width.
 The clock-domain copy of the ring reset in the core is taken from the same tree output and falls
 within three ``clk`` cycles after stage 2 does, well before ``config_hold`` is cleared at the next
 ``ring_clk`` edge. It stays asserted for at least four ``ring_clk`` cycles (48 ``clk`` cycles),
@@ -919,6 +920,9 @@ Run                 Content
 ``ring``            Ring access, status counters, single-domain resets after updates
 ``reset``           Each reset alone and both in mid-traffic, memory changed during a core reset
 ``reset_sweep``     Resets in each cycle of a transfer between the clocks
+``fairness``        Longest waits of streaming lanes alone and in pairs on shared banks, against
+                    the bounds of sections 3.1 and 3.5
+``miss_fairness``   Longest waits of lanes on one set of one bank and behind a slow miss port
 ==================  ===========================================================================
 
 The figures that the runs report are listed below with the values measured on the RTL with
@@ -931,7 +935,7 @@ Figure                    Target         Measured  Run
 ========================  =============  ========  =============
 ``lane_beats_per_cycle``  At least 7.95  8.00      ``broadcast``
 ``hit_latency_cycles``    At most 10     10        ``latency``
-``fill_beats_per_cycle``  At least 0.95  1.000     ``workload``
+``fill_beats_per_cycle``  At least 0.95  0.984     ``workload``
 ========================  =============  ========  =============
 
 The workload run measures the fill rate and gives the activity for power analysis. In its fill
