@@ -35,7 +35,10 @@ module nfb_tb;
   // delays the read that it cancels
   localparam int  CANCEL_LIMIT         = 15;
   localparam int  STORM_STALL          = 500;
-  localparam int  ADMITTED_MAX         = POOL_GROUPS + LANES * LANE_QUEUE;
+  // Admission counts each group once and keeps a pool slot free for the
+  // head of each of the two conflict lists of every bank
+  localparam int  ADMISSION_PLACES     = POOL_GROUPS - 2 * BANKS;
+  localparam int  ADMITTED_MAX         = ADMISSION_PLACES + LANES * LANE_QUEUE;
   localparam int  STARVATION_BOUND     = 600;    // cycles a streaming lane waits, at most
   localparam int  STREAM_WINDOW        = 800;
   localparam int  GRANT_RUN            = 8;      // reads of a lane in each of two banks
@@ -1244,12 +1247,12 @@ module nfb_tb;
     end
     $display("miss storm: %0d requests admitted while l1_miss_ready was low", most);
     if (most > ADMITTED_MAX) begin
-      error($sformatf("miss storm: %0d requests admitted, the deferral queue and lane queues hold %0d", most,
-                      ADMITTED_MAX));
+      error($sformatf("miss storm: %0d requests admitted, over the %0d places of admission and %0d lane queue entries",
+                      most, ADMISSION_PLACES, LANES * LANE_QUEUE));
     end
     if (u_model.open_requests() != ADMITTED_MAX) begin
-      error($sformatf("miss storm: %0d requests admitted at the end of the stall, the admission limit gives %0d",
-                      u_model.open_requests(), ADMITTED_MAX));
+      error($sformatf("miss storm: %0d requests admitted at the end of the stall, the %0d places of admission and %0d lane queue entries give %0d",
+                      u_model.open_requests(), ADMISSION_PLACES, LANES * LANE_QUEUE, ADMITTED_MAX));
     end
     if (lane_req_ready != '0) begin
       error($sformatf("miss storm: lane_req_ready %b with the admission limit reached", lane_req_ready));
