@@ -22,6 +22,7 @@ module nfb_l1_model
   input  int           latency_max,
   input  int           ready_percent,
   input  int           ready_period,
+  input  int           idle_percent,
   input  logic         offer_in_reset,
   input  int           stray_count,
   input  logic [25:0]  stray_node,
@@ -39,6 +40,7 @@ module nfb_l1_model
   bit          beat_valid   = 0;
   bit          beat_second  = 0;
   bit          beat_stray   = 0;
+  bit          idle_drawn   = 0;
   logic [25:0] beat_node    = '0;
   logic [2:0]  beat_epoch   = '0;
   int          errors       = 0;
@@ -172,7 +174,15 @@ module nfb_l1_model
               earliest = i;
             end
           end
+          // One idle cycle before a fill, drawn once for each fill
+          if (earliest >= 0 && idle_percent > 0 && !idle_drawn) begin
+            idle_drawn = 1;
+            if (int'(next_random(random_state) % 100) < idle_percent) begin
+              earliest = -1;
+            end
+          end
           if (earliest >= 0) begin
+            idle_drawn  = 0;
             beat_valid  = 1;
             beat_second = 0;
             beat_stray  = 0;

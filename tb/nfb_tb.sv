@@ -107,6 +107,7 @@ module nfb_tb;
   localparam int  TRAFFIC_MISS_BANK = 7;
   localparam int  TRAFFIC_ROTATION  = 8;
   localparam int  TRAFFIC_SET       = 9;
+  localparam int  TRAFFIC_CROWD     = 10;
 
   // ===========================================================================
   // Clocks
@@ -223,6 +224,7 @@ module nfb_tb;
   int          l1_latency_max   = 32;
   int          l1_ready_percent = 100;
   int          l1_ready_period  = 0;
+  int          l1_idle_percent  = 0;
   logic        l1_offer_in_reset = 1'b0;
   int          stray_count      = 0;
   logic [25:0] stray_node       = '0;
@@ -246,6 +248,7 @@ module nfb_tb;
     .latency_max    (l1_latency_max),
     .ready_percent  (l1_ready_percent),
     .ready_period   (l1_ready_period),
+    .idle_percent   (l1_idle_percent),
     .offer_in_reset (l1_offer_in_reset),
     .stray_count    (stray_count),
     .stray_node     (stray_node),
@@ -303,6 +306,7 @@ module nfb_tb;
   int          traffic_count [LANES];
   int          traffic_every [LANES];
   int          traffic_limit [LANES];
+  int          offer_change  [LANES];
   logic [25:0] rotation      [LANES][$];
   int          accept_bound  = 0;
 
@@ -350,6 +354,7 @@ module nfb_tb;
       traffic_count[l] = 0;
       traffic_every[l] = 1;
       traffic_limit[l] = TAGS;
+      offer_change[l]  = 0;
       gap_reported[l]  = 0;
     end
     for (int b = 0; b < BANKS; b++) begin
@@ -454,6 +459,13 @@ module nfb_tb;
           node = rotation[lane][random_below(rotation[lane].size())];
         end
       end
+      TRAFFIC_CROWD: begin
+        if (random_below(3) < 2) begin
+          node = rotation[lane][random_below(rotation[lane].size())];
+        end else begin
+          node = fresh_node(random_below(BANKS), random_below(SETS));
+        end
+      end
       default: begin
         node = hot[lane % BANKS];
       end
@@ -482,10 +494,34 @@ module nfb_tb;
         // The lanes are reset with the block
         present_valid[l] = 0;
       end else begin
+        bit dropped;
+        dropped = 0;
         if (present_valid[l] && accepted_now[l]) begin
           present_valid[l] = 0;
         end
-        if (!present_valid[l]) begin
+
+        // Untaken offer changed or dropped, and withdrawn once traffic stops
+        if (present_valid[l] && present_mark[l] < 0 && offer_change[l] > 0) begin
+          if (traffic[l] == TRAFFIC_NONE) begin
+            present_valid[l] = 0;
+            dropped = 1;
+          end else if (random_below(100) < offer_change[l]) begin
+            if (random_below(2) == 0) begin
+              present_valid[l] = 0;
+              dropped = 1;
+            end else begin
+              int tag;
+              tag = free_tag(l);
+              if (tag >= 0) begin
+                present_node[l]  = generate_node(l);
+                present_tag[l]   = tag;
+                present_since[l] = cycle;
+              end
+            end
+          end
+        end
+
+        if (!present_valid[l] && !dropped) begin
           bit have;
           have = queue_node[l].size() > 0
                  || (traffic[l] != TRAFFIC_NONE && (traffic_gap[l] == 0 || random_below(100) >= traffic_gap[l])
@@ -592,6 +628,7 @@ module nfb_tb;
       traffic_gap[l] = 0;
       traffic_every[l] = 1;
       traffic_limit[l] = TAGS;
+      offer_change[l] = 0;
     end
   endtask
 
