@@ -87,7 +87,8 @@
       "+test=reset",
       "+test=reset_sweep",
       "+test=fairness",
-      "+test=miss_fairness"
+      "+test=miss_fairness",
+      "+test=limit_one"
     ]
   },
   "spec": "doc/specification.rst",

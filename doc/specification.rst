@@ -919,6 +919,7 @@ Run                 Content
 ``ring``            Ring access, status counters, single-domain resets after updates
 ``reset``           Each reset alone and both in mid-traffic, memory changed during a core reset
 ``reset_sweep``     Resets in each cycle of a transfer between the clocks
+``limit_one``       ``window_limit`` = 1 under set conflicts and misses, drained after traffic
 ==================  ===========================================================================
 
 The figures that the runs report are listed below with the values measured on the RTL with

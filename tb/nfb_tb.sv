@@ -95,6 +95,17 @@ module nfb_tb;
   // The L1 takes one miss in 40 cycles, so 64 requests open, each for a new
   // node, wait 64 x 40 = 2,560 cycles in age order. The bar is twice that.
   localparam int  SLOW_L1_BOUND        = 5120;
+  localparam int  LIMIT_ONE_CASES      = 3;
+  localparam int  LIMIT_ONE_NODES      = 22;     // nodes of one bank in four of its sets
+  localparam int  LIMIT_ONE_SETS       = 4;
+  localparam int  LIMIT_ONE_CYCLES     = 3000;
+  localparam int  LIMIT_ONE_CHANGE     = 20;     // percent of cycles an untaken offer changes or drops
+  localparam int  LIMIT_ONE_IDLE       = 20;     // percent of fills with an idle cycle ahead
+  // When the lanes stop, at most 56 groups are admitted and 40 requests wait
+  // in the lane queues. Served one node at a time, each through a miss at
+  // about 70 cycles (40 of fill latency, a miss taken every other cycle, a
+  // replay and a read), these 96 would take about 6,700 cycles.
+  localparam int  LIMIT_ONE_DRAIN      = 10000;
 
   // Traffic generators
   localparam int  TRAFFIC_NONE      = 0;
@@ -2714,6 +2725,89 @@ module nfb_tb;
   endtask
 
   // ===========================================================================
+  // Run 13: window limit of one
+  // ===========================================================================
+  // One credit a bank, lanes that mostly request 22 nodes of one bank in four
+  // sets and change untaken offers, and an L1 that takes misses in half the
+  // cycles.
+  // Each case starts from reset, and the run stops at the first case that
+  // does not drain, since the block is then stuck.
+  task automatic test_limit_one();
+    watchdog = 90000;
+    for (int k = 0; k < LIMIT_ONE_CASES; k++) begin
+      string       what;
+      int          bank;
+      int          percent;
+      int          latency;
+      int          sets [$];
+      logic [25:0] nodes [$];
+      longint      accepted;
+      longint      open;
+      longint      start;
+      int          errors;
+
+      if (k > 0) begin
+        both_resets();
+        wait_ready($sformatf("limit one case %0d", k));
+        ring_wait(RING_COMMAND_WAIT);
+      end
+      ring_write(config_chain(1, 0, 1, 4'b0000));
+      probe_window(1, $sformatf("limit one case %0d", k));
+
+      // Case settings
+      sets.delete();
+      nodes.delete();
+      bank = random_below(BANKS);
+      percent = 30 + random_below(41);
+      latency = 10 + random_below(31);
+      while (sets.size() < LIMIT_ONE_SETS) begin
+        int  set;
+        bit  taken;
+        set = random_below(SETS);
+        taken = 0;
+        foreach (sets[i]) begin
+          taken |= sets[i] == set;
+        end
+        if (!taken) begin
+          sets.push_back(set);
+        end
+      end
+      for (int i = 0; i < LIMIT_ONE_NODES; i++) begin
+        nodes.push_back(fresh_node(bank, sets[i < LIMIT_ONE_SETS ? i : random_below(LIMIT_ONE_SETS)]));
+      end
+      what = $sformatf("limit one case %0d, bank %0d sets %0d %0d %0d %0d, offers in %0d%% of cycles, fill latency 0 to %0d",
+                       k, bank, sets[0], sets[1], sets[2], sets[3], percent, latency);
+
+      // Traffic
+      set_l1(0, latency, 50);
+      l1_idle_percent = LIMIT_ONE_IDLE;
+      for (int l = 0; l < LANES; l++) begin
+        rotation[l] = nodes;
+        offer_change[l] = LIMIT_ONE_CHANGE;
+      end
+      accepted = u_model.accepted;
+      traffic_on(8'hff, TRAFFIC_CROWD, 100 - percent);
+      step(LIMIT_ONE_CYCLES);
+
+      // Lanes stop and withdraw their offers, the L1 goes on
+      for (int l = 0; l < LANES; l++) begin
+        traffic[l] = TRAFFIC_NONE;
+      end
+      step();
+      open = u_model.open_requests();
+      start = cycle;
+      errors = u_model.errors;
+      drain(LIMIT_ONE_DRAIN, what);
+      $display("%s: %0d requests accepted, %0d open when the lanes stopped, %s", what, u_model.accepted - accepted,
+               open, u_model.errors == errors ? $sformatf("drained in %0d cycles", cycle - start)
+                                              : $sformatf("%0d still open", u_model.open_requests()));
+      if (u_model.errors != errors) begin
+        return;
+      end
+    end
+  endtask
+
+  // ===========================================================================
   // Start, run and verdict
   // ===========================================================================
   function automatic logic [31:0] seed_of(input string name);
@@ -2759,6 +2853,7 @@ module nfb_tb;
       "reset_sweep":   test_reset_sweep();
       "fairness":      test_fairness();
       "miss_fairness": test_miss_fairness();
+      "limit_one":     test_limit_one();
       default:         error($sformatf("unknown test %s", test_name));
     endcase
 
