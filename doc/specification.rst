@@ -923,6 +923,7 @@ Run                 Content
 ``fairness``        Longest waits of streaming lanes alone and in pairs on shared banks, against
                     the bounds of sections 3.1 and 3.5
 ``miss_fairness``   Longest waits of lanes on one set of one bank and behind a slow miss port
+``limit_one``       ``window_limit`` = 1 under set conflicts and misses, drained after traffic
 ==================  ===========================================================================
 
 The figures that the runs report are listed below with the values measured on the RTL with

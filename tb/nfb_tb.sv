@@ -35,7 +35,10 @@ module nfb_tb;
   // delays the read that it cancels
   localparam int  CANCEL_LIMIT         = 15;
   localparam int  STORM_STALL          = 500;
-  localparam int  ADMITTED_MAX         = POOL_GROUPS + LANES * LANE_QUEUE;
+  // Admission counts each group once and keeps a pool slot free for the
+  // head of each of the two conflict lists of every bank
+  localparam int  ADMISSION_PLACES     = POOL_GROUPS - 2 * BANKS;
+  localparam int  ADMITTED_MAX         = ADMISSION_PLACES + LANES * LANE_QUEUE;
   localparam int  STARVATION_BOUND     = 600;    // cycles a streaming lane waits, at most
   localparam int  STREAM_WINDOW        = 800;
   localparam int  GRANT_RUN            = 8;      // reads of a lane in each of two banks
@@ -92,6 +95,17 @@ module nfb_tb;
   // The L1 takes one miss in 40 cycles, so 64 requests open, each for a new
   // node, wait 64 x 40 = 2,560 cycles in age order. The bar is twice that.
   localparam int  SLOW_L1_BOUND        = 5120;
+  localparam int  LIMIT_ONE_CASES      = 3;
+  localparam int  LIMIT_ONE_NODES      = 22;     // nodes of one bank in four of its sets
+  localparam int  LIMIT_ONE_SETS       = 4;
+  localparam int  LIMIT_ONE_CYCLES     = 3000;
+  localparam int  LIMIT_ONE_CHANGE     = 20;     // percent of cycles an untaken offer changes or drops
+  localparam int  LIMIT_ONE_IDLE       = 20;     // percent of fills with an idle cycle ahead
+  // When the lanes stop, at most 56 groups are admitted and 40 requests wait
+  // in the lane queues. Served one node at a time, each through a miss at
+  // about 70 cycles (40 of fill latency, a miss taken every other cycle, a
+  // replay and a read), these 96 would take about 6,700 cycles.
+  localparam int  LIMIT_ONE_DRAIN      = 10000;
 
   // Traffic generators
   localparam int  TRAFFIC_NONE      = 0;
@@ -104,6 +118,7 @@ module nfb_tb;
   localparam int  TRAFFIC_MISS_BANK = 7;
   localparam int  TRAFFIC_ROTATION  = 8;
   localparam int  TRAFFIC_SET       = 9;
+  localparam int  TRAFFIC_CROWD     = 10;
 
   // ===========================================================================
   // Clocks
@@ -220,6 +235,7 @@ module nfb_tb;
   int          l1_latency_max   = 32;
   int          l1_ready_percent = 100;
   int          l1_ready_period  = 0;
+  int          l1_idle_percent  = 0;
   logic        l1_offer_in_reset = 1'b0;
   int          stray_count      = 0;
   logic [25:0] stray_node       = '0;
@@ -243,6 +259,7 @@ module nfb_tb;
     .latency_max    (l1_latency_max),
     .ready_percent  (l1_ready_percent),
     .ready_period   (l1_ready_period),
+    .idle_percent   (l1_idle_percent),
     .offer_in_reset (l1_offer_in_reset),
     .stray_count    (stray_count),
     .stray_node     (stray_node),
@@ -300,6 +317,7 @@ module nfb_tb;
   int          traffic_count [LANES];
   int          traffic_every [LANES];
   int          traffic_limit [LANES];
+  int          offer_change  [LANES];
   logic [25:0] rotation      [LANES][$];
   int          accept_bound  = 0;
 
@@ -347,6 +365,7 @@ module nfb_tb;
       traffic_count[l] = 0;
       traffic_every[l] = 1;
       traffic_limit[l] = TAGS;
+      offer_change[l]  = 0;
       gap_reported[l]  = 0;
     end
     for (int b = 0; b < BANKS; b++) begin
@@ -451,6 +470,13 @@ module nfb_tb;
           node = rotation[lane][random_below(rotation[lane].size())];
         end
       end
+      TRAFFIC_CROWD: begin
+        if (random_below(3) < 2) begin
+          node = rotation[lane][random_below(rotation[lane].size())];
+        end else begin
+          node = fresh_node(random_below(BANKS), random_below(SETS));
+        end
+      end
       default: begin
         node = hot[lane % BANKS];
       end
@@ -479,10 +505,34 @@ module nfb_tb;
         // The lanes are reset with the block
         present_valid[l] = 0;
       end else begin
+        bit dropped;
+        dropped = 0;
         if (present_valid[l] && accepted_now[l]) begin
           present_valid[l] = 0;
         end
-        if (!present_valid[l]) begin
+
+        // Untaken offer changed or dropped, and withdrawn once traffic stops
+        if (present_valid[l] && present_mark[l] < 0 && offer_change[l] > 0) begin
+          if (traffic[l] == TRAFFIC_NONE) begin
+            present_valid[l] = 0;
+            dropped = 1;
+          end else if (random_below(100) < offer_change[l]) begin
+            if (random_below(2) == 0) begin
+              present_valid[l] = 0;
+              dropped = 1;
+            end else begin
+              int tag;
+              tag = free_tag(l);
+              if (tag >= 0) begin
+                present_node[l]  = generate_node(l);
+                present_tag[l]   = tag;
+                present_since[l] = cycle;
+              end
+            end
+          end
+        end
+
+        if (!present_valid[l] && !dropped) begin
           bit have;
           have = queue_node[l].size() > 0
                  || (traffic[l] != TRAFFIC_NONE && (traffic_gap[l] == 0 || random_below(100) >= traffic_gap[l])
@@ -589,6 +639,7 @@ module nfb_tb;
       traffic_gap[l] = 0;
       traffic_every[l] = 1;
       traffic_limit[l] = TAGS;
+      offer_change[l] = 0;
     end
   endtask
 
@@ -1244,12 +1295,12 @@ module nfb_tb;
     end
     $display("miss storm: %0d requests admitted while l1_miss_ready was low", most);
     if (most > ADMITTED_MAX) begin
-      error($sformatf("miss storm: %0d requests admitted, the deferral queue and lane queues hold %0d", most,
-                      ADMITTED_MAX));
+      error($sformatf("miss storm: %0d requests admitted, over the %0d places of admission and %0d lane queue entries",
+                      most, ADMISSION_PLACES, LANES * LANE_QUEUE));
     end
     if (u_model.open_requests() != ADMITTED_MAX) begin
-      error($sformatf("miss storm: %0d requests admitted at the end of the stall, the admission limit gives %0d",
-                      u_model.open_requests(), ADMITTED_MAX));
+      error($sformatf("miss storm: %0d requests admitted at the end of the stall, the %0d places of admission and %0d lane queue entries give %0d",
+                      u_model.open_requests(), ADMISSION_PLACES, LANES * LANE_QUEUE, ADMITTED_MAX));
     end
     if (lane_req_ready != '0) begin
       error($sformatf("miss storm: lane_req_ready %b with the admission limit reached", lane_req_ready));
@@ -2674,6 +2725,89 @@ module nfb_tb;
   endtask
 
   // ===========================================================================
+  // Run 13: window limit of one
+  // ===========================================================================
+  // One credit a bank, lanes that mostly request 22 nodes of one bank in four
+  // sets and change untaken offers, and an L1 that takes misses in half the
+  // cycles.
+  // Each case starts from reset, and the run stops at the first case that
+  // does not drain, since the block is then stuck.
+  task automatic test_limit_one();
+    watchdog = 90000;
+    for (int k = 0; k < LIMIT_ONE_CASES; k++) begin
+      string       what;
+      int          bank;
+      int          percent;
+      int          latency;
+      int          sets [$];
+      logic [25:0] nodes [$];
+      longint      accepted;
+      longint      open;
+      longint      start;
+      int          errors;
+
+      if (k > 0) begin
+        both_resets();
+        wait_ready($sformatf("limit one case %0d", k));
+        ring_wait(RING_COMMAND_WAIT);
+      end
+      ring_write(config_chain(1, 0, 1, 4'b0000));
+      probe_window(1, $sformatf("limit one case %0d", k));
+
+      // Case settings
+      sets.delete();
+      nodes.delete();
+      bank = random_below(BANKS);
+      percent = 30 + random_below(41);
+      latency = 10 + random_below(31);
+      while (sets.size() < LIMIT_ONE_SETS) begin
+        int  set;
+        bit  taken;
+        set = random_below(SETS);
+        taken = 0;
+        foreach (sets[i]) begin
+          taken |= sets[i] == set;
+        end
+        if (!taken) begin
+          sets.push_back(set);
+        end
+      end
+      for (int i = 0; i < LIMIT_ONE_NODES; i++) begin
+        nodes.push_back(fresh_node(bank, sets[i < LIMIT_ONE_SETS ? i : random_below(LIMIT_ONE_SETS)]));
+      end
+      what = $sformatf("limit one case %0d, bank %0d sets %0d %0d %0d %0d, offers in %0d%% of cycles, fill latency 0 to %0d",
+                       k, bank, sets[0], sets[1], sets[2], sets[3], percent, latency);
+
+      // Traffic
+      set_l1(0, latency, 50);
+      l1_idle_percent = LIMIT_ONE_IDLE;
+      for (int l = 0; l < LANES; l++) begin
+        rotation[l] = nodes;
+        offer_change[l] = LIMIT_ONE_CHANGE;
+      end
+      accepted = u_model.accepted;
+      traffic_on(8'hff, TRAFFIC_CROWD, 100 - percent);
+      step(LIMIT_ONE_CYCLES);
+
+      // Lanes stop and withdraw their offers, the L1 goes on
+      for (int l = 0; l < LANES; l++) begin
+        traffic[l] = TRAFFIC_NONE;
+      end
+      step();
+      open = u_model.open_requests();
+      start = cycle;
+      errors = u_model.errors;
+      drain(LIMIT_ONE_DRAIN, what);
+      $display("%s: %0d requests accepted, %0d open when the lanes stopped, %s", what, u_model.accepted - accepted,
+               open, u_model.errors == errors ? $sformatf("drained in %0d cycles", cycle - start)
+                                              : $sformatf("%0d still open", u_model.open_requests()));
+      if (u_model.errors != errors) begin
+        return;
+      end
+    end
+  endtask
+
+  // ===========================================================================
   // Start, run and verdict
   // ===========================================================================
   function automatic logic [31:0] seed_of(input string name);
@@ -2719,6 +2853,7 @@ module nfb_tb;
       "reset_sweep":   test_reset_sweep();
       "fairness":      test_fairness();
       "miss_fairness": test_miss_fairness();
+      "limit_one":     test_limit_one();
       default:         error($sformatf("unknown test %s", test_name));
     endcase
 
