@@ -87,8 +87,7 @@
       "+test=reset",
       "+test=reset_sweep",
       "+test=fairness",
-      "+test=miss_fairness",
-      "+test=limit_one"
+      "+test=miss_fairness"
     ]
   },
   "spec": "doc/specification.rst",

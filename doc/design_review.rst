@@ -322,11 +322,11 @@ No.  State of the covering run
 5 Faults found on legal input
 =============================
 
-Nine faults were found after the first full pass, seven of the RTL on legal input and two of the
+Ten faults were found after the first full pass, eight of the RTL on legal input and two of the
 sign-off flow and its configuration. Each is listed below with its mend and the run that covers
 it. Each covering bench case was seen to fail on the RTL before its mend. The figures are those of the
-bench at e08f218 (``runs/bench_faults_1.rst``), except that of row 9, which comes from the bench
-with its mend.
+bench at e08f218 (``runs/bench_faults_1.rst``), except those of rows 9 and 10, which come from the
+bench with their mends (row 10: ``runs/bench_faults_2.rst``).
 
 ===  ======================================  ====================================  ==========================
 No.  Fault                                   Mend                                  Covered by
@@ -369,5 +369,12 @@ No.  Fault                                   Mend                               
      beats a cycle.                                                                ``miss_storm`` and
                                                                                    ``reset``; fill rate 0.981
                                                                                    after the mend
+10   With a window limit of 1 the block      Admission counts every group once     ``miss_storm``, its three
+     stopped delivering once the deferral    and keeps the count at or below 56,   cases of one bank's hot
+     queue was full. A replayed list head    one place kept for each of the        sets at a window limit of
+     keeps its slot while it holds an        eight list heads, so slots and        1: 104 requests held for
+     entry, and its miss group needed a      entries in use stay at or below 64    good before the mend, 95
+     second slot while the bank's one        and every held group finds a slot.    or 96 drained in at most
+     credit stayed with the head.                                                  1,977 cycles after it
 ===  ======================================  ====================================  ==========================
 

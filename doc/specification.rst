@@ -911,7 +911,8 @@ Run                 Content
 ``broadcast``       Eight lanes on four hot nodes, one a bank
 ``latency``         Single uncontended hits
 ``miss_storm``      Misses with ``l1_miss_ready`` held low, admission limit, fills racing
-                    deferred groups
+                    deferred groups, and ``window_limit`` = 1 under set conflicts and misses in
+                    one bank, drained after traffic
 ``merge``           Merges in every pattern, re-queue on a started read, replay collisions,
                     grant conflicts
 ``fill_race``       Fills racing lookups and granted reads, consecutive misses, eviction and
@@ -923,7 +924,6 @@ Run                 Content
 ``fairness``        Longest waits of streaming lanes alone and in pairs on shared banks, against
                     the bounds of sections 3.1 and 3.5
 ``miss_fairness``   Longest waits of lanes on one set of one bank and behind a slow miss port
-``limit_one``       ``window_limit`` = 1 under set conflicts and misses, drained after traffic
 ==================  ===========================================================================
 
 The figures that the runs report are listed below with the values measured on the RTL with

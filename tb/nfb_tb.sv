@@ -1348,6 +1348,9 @@ module nfb_tb;
     traffic_on(8'hff, TRAFFIC_MISS_BANK, 50);
     step(1500);
     drain(10000, "misses in one bank");
+
+    // Admission limit with one credit a bank
+    limit_one_cases();
   endtask
 
   // ===========================================================================
@@ -2725,15 +2728,20 @@ module nfb_tb;
   endtask
 
   // ===========================================================================
-  // Run 13: window limit of one
+  // Window limit of one, the end of run 4
   // ===========================================================================
   // One credit a bank, lanes that mostly request 22 nodes of one bank in four
   // sets and change untaken offers, and an L1 that takes misses in half the
   // cycles.
-  // Each case starts from reset, and the run stops at the first case that
-  // does not drain, since the block is then stuck.
-  task automatic test_limit_one();
-    watchdog = 90000;
+  // Each case starts from reset, and the cases stop at the first one that
+  // does not drain, since the block is then stuck. The random stream starts
+  // again from a seed of its own, so the cases do not depend on the traffic
+  // of the run before them.
+  task automatic limit_one_cases();
+    watchdog = cycle + 90000;
+    random_state = seed_of("limit_one");
+    u_model.latency_limit = 0;
+    traffic_off();
     for (int k = 0; k < LIMIT_ONE_CASES; k++) begin
       string       what;
       int          bank;
@@ -2746,11 +2754,9 @@ module nfb_tb;
       longint      start;
       int          errors;
 
-      if (k > 0) begin
-        both_resets();
-        wait_ready($sformatf("limit one case %0d", k));
-        ring_wait(RING_COMMAND_WAIT);
-      end
+      both_resets();
+      wait_ready($sformatf("limit one case %0d", k));
+      ring_wait(RING_COMMAND_WAIT);
       ring_write(config_chain(1, 0, 1, 4'b0000));
       probe_window(1, $sformatf("limit one case %0d", k));
 
@@ -2853,7 +2859,6 @@ module nfb_tb;
       "reset_sweep":   test_reset_sweep();
       "fairness":      test_fairness();
       "miss_fairness": test_miss_fairness();
-      "limit_one":     test_limit_one();
       default:         error($sformatf("unknown test %s", test_name));
     endcase
 
