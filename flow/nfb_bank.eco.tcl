@@ -15,10 +15,15 @@ source [file join [file dirname [info script]] nfb_bank.tcl]
 set eco_setup_margin_ps 10
 set eco_setup_moves     "vt_swap,sizeup"
 
-# Hold is repaired to zero only. The routed bank_r9 read +3.0 ps at FF before
-# its ECO and +4.3 ps at sign-off, and the 4 ps margin had added two hold
-# buffers whose nets the router session then had to route.
-set eco_hold_margin_ps  0
+# Hold is repaired 3 ps past zero. bank_r13's ECO, repaired to zero with the
+# setup margin held, left -2.4 ps at SS in sign-off from the port fill_valid
+# into u_fill_write/fill_seen. That register is clocked 40 ps after the
+# port budget's mean arrival and its scan flop needs 32.7 ps of setup, so at
+# the tree stage the path's setup and hold slack at SS summed to 14.0 ps
+# (-21.8 and +35.8), less than the setup margin leaves. Hold repair may
+# therefore take setup down to 3 ps.
+set eco_hold_margin_ps        3
+set eco_hold_setup_margin_ps  3
 
 # Useful skew on registers within the repair's setup margin, each with a
 # launch side and a hold slack that can give the cell's delay. BUFx2 adds
@@ -29,11 +34,15 @@ set eco_hold_margin_ps  0
 # (26.7 and 27.5 ps), [2] by the cell limit, [3] by its hold (12.5 ps) and
 # [1] by its launch side (8.3 ps).
 # eco_skew_span_ps keeps the registers' clock arrivals within 70 ps at SS,
-# under the 80 ps skew target.
+# under the 80 ps skew target. The hold bound is the slack at the worst
+# corner, FF, where the cell adds less than at SS, and the hold repair
+# behind the step takes what the cell leaves under its margin. The second
+# ECO kept entry_valid[3] off at a bound of 15 ps for its 12.5 ps and
+# missed setup there by 7.1 ps at sign-off.
 set eco_skew_cell              BUFx2
 set eco_skew_slack_ps          10
 set eco_skew_max_cells         32
 set eco_skew_delay_ps          30
 set eco_skew_span_ps           70
 set eco_skew_launch_slack_ps   25
-set eco_skew_hold_slack_ps     15
+set eco_skew_hold_slack_ps     12

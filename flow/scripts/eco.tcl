@@ -192,9 +192,18 @@ repair_timing -setup -setup_margin $eco_setup_margin_ps -sequence $eco_setup_mov
 # offered to it, which the flavour-wide exclusion otherwise keeps out.
 set_dont_use [get_lib_cells {*/BUF* */HB*}]
 unset_dont_use [get_lib_cells */[cell_name $eco_hold_cell $eco_hold_vt]]
-repair_timing -hold -setup_margin $eco_setup_margin_ps -hold_margin $eco_hold_margin_ps \
+# A port path's setup and hold can share a window narrower than the setup
+# margin, so the level may let hold repair take setup down to
+# eco_hold_setup_margin_ps.
+if {[info exists eco_hold_setup_margin_ps]} {
+    set hold_setup_margin $eco_hold_setup_margin_ps
+} else {
+    set hold_setup_margin $eco_setup_margin_ps
+}
+repair_timing -hold -setup_margin $hold_setup_margin -hold_margin $eco_hold_margin_ps \
     -max_buffer_percent $eco_hold_buffer_percent
 report_timing_summary eco_repaired
+puts [format "eco: hold worst %.1f ps at slow after repair" [expr {[sta::worst_slack_scene [sta::find_scene slow] min] * 1e12}]]
 
 # -----------------------------------------------------------------------------
 # Legal placement of new and resized cells
