@@ -97,4 +97,5 @@ bank_r13_eco2          5399942   routed ECO    -7.1      -34.7        0.8       
 bank_r13_ir_eco        5399942   sign-off      -7.1      -7.1         0.2        n/a       0      32,098      bank_route_7.rst
 top_dp30               none      detail place  -195.1    -114,960.3   -22.8      n/a       n/a    80,317      top_place_5.rst
 top_dp31               3c6bd94   detail place  -181.4    -1,968.0     -21.4      n/a       n/a    84,943      top_place_5.rst
+top_dp32               8484323   detail place  -210.3    -1,506.9     -22.0      n/a       n/a    84,398      top_place_6.rst
 =====================  ========  ============  ========  ===========  =========  ========  =====  ==========  =======================
