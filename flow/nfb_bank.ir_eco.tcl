@@ -4,10 +4,12 @@
 source [file join [file dirname [info script]] nfb_bank.tcl]
 
 # M5 straps between the grid's, with their via stacks to the rails and vias
-# to the M6 supply pins. Shifts are tried every second M5 track.
+# to the M6 supply pins. Shifts are tried on every M5 track, because the
+# peak lies among the pins and bus wires under the west data SRAM, where
+# spans that clear them are few.
 set ir_eco_layer      M5
 set ir_eco_nets       {VDD VSS}
-set ir_eco_track_step 2
+set ir_eco_track_step 1
 
 # Clearance in um to other nets. Shapes wider than 25 nm on M4 to M6 keep
 # 72 nm from any other, and the clock's wider wires count as such.
