@@ -66,6 +66,7 @@ module nfb_tb;
   localparam int  SWEEP_RING_CYCLES    = 8;      // ring cycles covered after a ring update
   localparam int  SWEEP_CAPTURE_STEPS  = 8;      // core resets placed in a status transfer
   localparam int  SWEEP_CAPTURE_STRIDE = 5;      // clk cycles between them
+  localparam int  SWEEP_FETCH_EDGES    = 4;      // ring_clk edges after lane_req_ready taking an update
   localparam int  PENDING_SETS         = 8;      // sets a bank in each round of the pending sweep
   localparam int  PENDING_REPEAT       = 24;     // cycles from the first requests to the second
   localparam int  PENDING_FILL_LATENCY = 100;    // well past the second requests' lookups
@@ -2430,14 +2431,52 @@ module nfb_tb;
   task automatic test_reset_sweep();
     logic [CHAIN_BITS-1:0] status;
     bit                    limited;
+    logic [25:0]           nodes [BANKS];
 
     watchdog = 140000;
-    set_l1(8, 8, 100);
     for (int b = 0; b < BANKS; b++) begin
       for (int i = 0; i < 4; i++) begin
         resident[b].push_back(make_node(RESIDENT_TAG, 20 + i, b));
       end
     end
+
+    // Update during the configuration fetch
+    // The chain holds invalidate 1 for every bank, staged as 0 for the first
+    // fetch and as 1 for the later ones. Each update is merged and must start
+    // one invalidate after the fetch, with the bank's miss outstanding. The
+    // missed group then misses once more after its fill.
+    set_l1(SLOW_FILL_LATENCY, SLOW_FILL_LATENCY, 100);
+    ring_load(config_chain(1, 0, 0, 4'b1111));
+    for (int k = 0; k < SWEEP_FETCH_EDGES; k++) begin
+      core_reset(CORE_RESET_MIN_CYCLES);
+      wait_ready($sformatf("update %0d ring_clk edges into the fetch", k));
+      for (int b = 0; b < BANKS; b++) begin
+        nodes[b] = fresh_node(b, 30 + k);
+        void'(issue(b, nodes[b]));
+      end
+
+      // Raised at once for k = 0, so that it is sampled at the first ring_clk
+      // edge after the banks load, before their acknowledge is seen there
+      if (k > 0) begin
+        ring_wait(k);
+      end
+      ring_update = 1'b1;
+      @(posedge ring_clk);
+      update_cycle = cycle;
+      #(RING_PERIOD_NS / 4.0);
+      ring_update = 1'b0;
+      updates++;
+
+      drain(5000, $sformatf("update %0d ring_clk edges into the fetch", k));
+      foreach (nodes[b]) begin
+        if (misses_of(nodes[b]) != 2) begin
+          error($sformatf("update %0d ring_clk edges into the fetch: node %h of bank %0d missed %0d times, expected 2",
+                          k, nodes[b], b, misses_of(nodes[b])));
+        end
+      end
+    end
+    set_l1(8, 8, 100);
+
     // Counting stays off, so captured status is zero and partial writes
     // never move a one into a bank's invalidate bit
     ring_write(config_chain(0, 0, 0, 4'b0000));
