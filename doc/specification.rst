@@ -920,7 +920,8 @@ Run                 Content
 ``invalidate``      Invalidate under broadcast traffic and under misses
 ``ring``            Ring access, status counters, single-domain resets after updates
 ``reset``           Each reset alone and both in mid-traffic, memory changed during a core reset
-``reset_sweep``     Resets in each cycle of a transfer between the clocks
+``reset_sweep``     Updates at each of the first ``ring_clk`` edges of the fetch after a core
+                    reset, and resets in each cycle of a transfer between the clocks
 ``fairness``        Longest waits of streaming lanes alone and in pairs on shared banks, against
                     the bounds of sections 3.1 and 3.5
 ``miss_fairness``   Longest waits of lanes on one set of one bank and behind a slow miss port
