@@ -4,15 +4,21 @@
 source [file dirname [info script]]/session.tcl
 source [file dirname [info script]]/extracted_parasitics.tcl
 
-open_stage route
-read_constraints 1
+# The port budgets are taken from the register nearest the mean clock
+# arrival over the corners loaded, so the ECO loads sign-off's three corners
+# and reads its constraints on the extracted wires, as sign-off does. With
+# two corners and no wires it chose another register and read the bank's
+# fill_valid hold 6 ps better than sign-off.
+open_stage route {slow typical fast}
 set block [ord::get_db_block]
 
 # -----------------------------------------------------------------------------
 # Parasitics from the routed wires
 # -----------------------------------------------------------------------------
 define_process_corner -ext_model_index 0 X
+set parasitic_corners {slow typical fast}
 read_extracted_parasitics route
+read_constraints 1
 report_timing_summary eco_before
 
 # -----------------------------------------------------------------------------

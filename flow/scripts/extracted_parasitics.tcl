@@ -19,7 +19,11 @@ proc read_extracted_parasitics {name} {
     # Extraction
     extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules
     write_spef $::out_dir/$name.spef
-    foreach corner {slow fast} {
+    set corners {slow fast}
+    if {[info exists ::parasitic_corners]} {
+        set corners $::parasitic_corners
+    }
+    foreach corner $corners {
         read_spef -corner $corner $::out_dir/$name.spef
     }
 
