@@ -106,6 +106,14 @@ module nfb_tb;
   // about 70 cycles (40 of fill latency, a miss taken every other cycle, a
   // replay and a read), these 96 would take about 6,700 cycles.
   localparam int  LIMIT_ONE_DRAIN      = 10000;
+  localparam int  LISTED_GAP           = 16;     // cycles between requests, so groups reach the pool in order
+  localparam int  LISTED_LATENCY       = 16;     // most cycles from a miss to its fill once the L1 is released
+  // A listed group is passed by at most one allocation for each group ahead
+  // of it, so a bank's groups are served at worst one miss round trip after
+  // another. A round trip is 33 miss transfers (its own and at most 32
+  // ahead), the fill latency, 8 cycles from the fill transfer to its
+  // completion, 38 cycles to a grant and the 11-cycle hit latency.
+  localparam int  LISTED_TRIP          = 33 + LISTED_LATENCY + 8 + 38 + 11;
 
   // Traffic generators
   localparam int  TRAFFIC_NONE      = 0;
@@ -1348,6 +1356,9 @@ module nfb_tb;
     traffic_on(8'hff, TRAFFIC_MISS_BANK, 50);
     step(1500);
     drain(10000, "misses in one bank");
+
+    // Conflict lists built in a full pool
+    listed_layouts();
 
     // Admission limit with one credit a bank
     limit_one_cases();
@@ -2810,6 +2821,121 @@ module nfb_tb;
       if (u_model.errors != errors) begin
         return;
       end
+    end
+  endtask
+
+  // ===========================================================================
+  // Conflict lists in a full pool, in run 4
+  // ===========================================================================
+  // Each layout starts from reset with the L1 holding its misses, and its
+  // requests come one at a time, so the pool fills from its lowest slot in
+  // request order. A set with both ways pending gives a list waiting for a
+  // way, and a bank with eight misses a list waiting for a miss entry.
+  task automatic listed_layout(input int banks [$], input int sets [$], input string what);
+    int     groups [BANKS];
+    int     most;
+    int     bound;
+    longint accepted;
+    longint delivered;
+    longint start;
+
+    foreach (groups[b]) begin
+      groups[b] = 0;
+    end
+    foreach (banks[i]) begin
+      groups[banks[i]]++;
+    end
+    most = 0;
+    foreach (groups[b]) begin
+      most = groups[b] > most ? groups[b] : most;
+    end
+    bound = most * LISTED_TRIP;
+
+    // Requests one at a time into a held L1
+    both_resets();
+    wait_ready(what);
+    watchdog = cycle + banks.size() * LISTED_GAP + 2 * bound;
+    set_l1(LISTED_LATENCY, LISTED_LATENCY, 0);
+    accepted = u_model.accepted;
+    delivered = u_model.delivered;
+    foreach (banks[i]) begin
+      void'(issue(i % LANES, fresh_node(banks[i], sets[i])));
+      step(LISTED_GAP);
+    end
+
+    // Every request waits on a miss
+    if (u_model.accepted - accepted != banks.size()) begin
+      error($sformatf("%s: %0d of %0d requests accepted", what, u_model.accepted - accepted, banks.size()));
+    end
+    if (u_model.delivered != delivered) begin
+      error($sformatf("%s: %0d requests delivered while the L1 held every miss", what,
+                      u_model.delivered - delivered));
+    end
+
+    // Release and drain
+    set_l1(1, LISTED_LATENCY, 100);
+    start = cycle;
+    drain(bound, what);
+    $display("%s: %0d groups, drained in %0d cycles, limit %0d", what, banks.size(), cycle - start, bound);
+  endtask
+
+  // Each of the eight lists gets a layout in which its members take low
+  // slots. A member's link is written by the push behind it and read in the
+  // pop that makes it the head.
+  task automatic listed_layouts();
+    int banks [$];
+    int sets [$];
+    int partner;
+
+    u_model.latency_limit = 0;
+    traffic_off();
+
+    // Full pool, 56 groups, the admission limit. Way lists of banks 0 and 1
+    // from slot 4 and a miss entry list of bank 2, then bank 3 starts its way
+    // list in slot 55.
+    banks = {0, 0, 1, 1};
+    sets = {40, 40, 40, 40};
+    for (int i = 0; i < 24; i++) begin
+      banks.push_back(i % 2 == 0 ? 1 : 0);
+      sets.push_back(40);
+    end
+    for (int i = 0; i < 25; i++) begin
+      banks.push_back(2);
+      sets.push_back(i);
+    end
+    banks = {banks, 3, 3, 3};
+    sets = {sets, 40, 40, 40};
+    listed_layout(banks, sets, "full pool, lists of four banks");
+
+    // Way lists alone from slot 2. Bank 0's list held slot 13 with its
+    // successor in 15 in the full pool and holds it with its successor in 14
+    // here, so a link of slot 13 that was never written cannot match both.
+    for (int b = 0; b < BANKS; b++) begin
+      banks.delete();
+      sets.delete();
+      for (int i = 0; i < 18; i++) begin
+        banks.push_back(b);
+        sets.push_back(40);
+      end
+      listed_layout(banks, sets, $sformatf("way list of bank %0d from slot 2", b));
+    end
+
+    // Miss entry lists, after eight misses of the bank
+    for (int b = 0; b < BANKS; b++) begin
+      partner = (b + 1) % BANKS;
+      banks.delete();
+      sets.delete();
+      for (int i = 0; i < 8; i++) begin
+        banks.push_back(b);
+        sets.push_back(i);
+      end
+      banks = {banks, partner, partner};
+      sets = {sets, 40, 40};
+      for (int i = 0; i < 8; i++) begin
+        banks.push_back(i % 2 == 0 ? partner : b);
+        sets.push_back(i % 2 == 0 ? 40 : 8 + i);
+      end
+      listed_layout(banks, sets, $sformatf("miss entry list of bank %0d from slot 11", b));
     end
   endtask
 
