@@ -10,20 +10,23 @@ Both levels were run with ``signoff run ... --only lock,design,bench,mutants``.
 The draw follows the RTL's text, so the pipelining of the top's steering and
 pool moved it between runs. The results are listed below.
 
-=====================================  ===========  ============  =============
-Run                                    Level        All (of 30)   Control (20)
-=====================================  ===========  ============  =============
-Bench of dfdd8af, RTL 76c1e7a          nfb_top      17            14
-Bench of dfdd8af, RTL 953e665          nfb_top      17            12
-Bench of dfdd8af, RTL 953e665          nfb_bank     24            17
-Extended bench, two-level replay RTL   nfb_top      25            13
-Extended bench, two-level replay RTL   nfb_bank     26            17
-Bench of 84351e2, RTL 84351e2          nfb_top      26            15
-Bench of 84351e2, RTL 940a3f1          nfb_top      26            15
-Bench of 84351e2, RTL 84351e2          nfb_bank     26            17
-Bench of d3c8c75, RTL d3c8c75          nfb_top      26            14
-Bench with full-window case, 258aa3a    nfb_top      26            15
-=====================================  ===========  ============  =============
+=======================================  ========  ===========  ============
+Run                                      Level     All (of 30)  Control (20)
+=======================================  ========  ===========  ============
+Bench of dfdd8af, RTL 76c1e7a            nfb_top   17           14
+Bench of dfdd8af, RTL 953e665            nfb_top   17           12
+Bench of dfdd8af, RTL 953e665            nfb_bank  24           17
+Extended bench, two-level replay RTL     nfb_top   25           13
+Extended bench, two-level replay RTL     nfb_bank  26           17
+Bench of 84351e2, RTL 84351e2            nfb_top   26           15
+Bench of 84351e2, RTL 940a3f1            nfb_top   26           15
+Bench of 84351e2, RTL 84351e2            nfb_bank  26           17
+Bench of d3c8c75, RTL d3c8c75            nfb_top   26           14
+Bench with full-window case, 258aa3a     nfb_top   26           15
+Bench and RTL of 8484323 (``top_fn``)    nfb_top   26           13
+Bench and RTL of cfcf6f4 (``top_fn2``)   nfb_top   26           15
+Bench and RTL of cfcf6f4 (``bank_fn2``)  nfb_bank  28           16
+=======================================  ========  ===========  ============
 
 The bars are 26 of 30 and 14 of 20. Both levels meet both bars on the last
 runs. Three tests answered survivors of the earlier draws: a lone lane's grant
@@ -155,3 +158,59 @@ which can show only when a list of three or more groups runs through slot
 13 and its second slot is then loaded from that link. It has not been
 analysed further, and a test that builds such lists is missing. The other
 survivors and their reasons are those of the table above.
+
+Draw of the admission mend
+==========================
+
+The run ``top_fn`` took the RTL and bench of 8484323 (admission mend and the
+window-limit-of-one cases) with ``signoff run --only lock,design,bench,mutants``.
+The top caught 26 of 30 and 13 of 20 in control, one short of the control
+bar. Two cases were added for its survivors, both from the Specification's
+rules at the ports.
+
+- The ``reset_sweep`` run now begins with a ring update at each of the first
+  four ``ring_clk`` edges after ``lane_req_ready`` rises from a core reset, with
+  every bank's ``invalidate`` bit at 1 and a miss of each bank outstanding.
+  The update comes during the fetch handshake and must be merged and applied
+  after it (Specification 5.2), so every missed group misses once more after
+  its fill. A copy of the RTL with ``!config_req`` stuck at 1 in
+  ``config_start`` failed with ``update 0 ring_clk edges into the fetch: node
+  010037a of bank 2 missed 1 times, expected 2``. Only the update at the first
+  edge shows the mutant, so the catch rests on the bench's clock ratio of
+  12.09.
+- The ``miss_storm`` run now builds nine pool layouts from a reset, with the
+  L1 held: a pool at its 56 admitted groups whose way lists of banks 0 and 1
+  interleave from slot 4, a list started in slot 55 with 55 slots in use, the
+  way list of each bank alone and the miss-entry list of each bank. Slot 13
+  is then an inner member of each of the eight lists, and each request must
+  be delivered once within a bound of one miss round trip (106 cycles) per
+  group of the busiest bank. The netlist mutant of ``g_next[13].link``
+  inverts the term of list 0 only. A copy of the RTL with that term inverted
+  failed with ``full pool, lists of four banks: 7 requests and 0 misses still
+  open 2650 cycles after traffic stopped``.
+
+The run ``top_fn2`` took the bench and RTL of cfcf6f4 with both cases. The
+top caught 26 of 30 (bar 26) and 15 of 20 in control (bar 14), and the bench
+runs took 65 s in all, against 58 s before. The survivors are listed below.
+No proof was run for any of them.
+
+=================================================  ==============================================
+Survivor                                           Reason
+=================================================  ==============================================
+Top: fill slot ``!slot_c0`` term                   Read only in c1, where the term is already 1
+Top: pool SRAM high word bit 41                    A group is 82 bits; the bit is unused
+Top: window clock gate test pin                    Held at 0 in the functional mode
+Top: lane port ``accept`` stuck at 1               The tag register is read only with its valid
+Top control: status capture start                  A capture comes at least eight ``ring_clk``
+                                                   cycles after the last one and after any core
+                                                   reset (Interface 6.1, rules 2 and 5), and the
+                                                   acknowledge is seen low within about six
+Top control: tag pipe ``result_hit`` hold          Read only in c1
+Top control: window ``entry_owner[2]`` of bank 3   Not analysed; a test is missing
+Top control: grant ``older`` with ``slot_phase``   Offers come only in slot-phase cycles
+Top control: pool slot 60 head flag on a push      The pool never holds more than 57 groups, so
+                                                   slot 60 is never written: admission counts
+                                                   queued groups and credits in use to 56, and a
+                                                   replayed head is held in both (probe of the
+                                                   bench's pool)
+=================================================  ==============================================
