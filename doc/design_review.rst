@@ -207,11 +207,23 @@ No.  Weakness                                How found                   Figure
      of 2,000 cycles, depending on the       ahead of that section       e08f218 the same order
      state the section starts from. The                                  passes. Not part of the
      cause was not traced.                                               run as committed
-14   The bench builds no pool list of three  ``make coverage`` and the   One branch not reached
-     groups, so a list's second-slot update  top's mutant draw at        (``nfb_pool.sv``, line
-     on a push to a list that already holds  3c6bd94                     618); the mutant of slot
-     a second group is never taken, and a                                13's list link survives.
-     wrong link there would go unseen.                                   No run added yet
+14   A list's second-slot update on a push   ``make coverage`` and the   ``miss_storm`` builds lists
+     in the cycle of a pop from a list of    top's mutant draw at        of three and more through
+     two groups is never taken by the        cfcf6f4 (``top_fn2``)       slot 13, and the mutant of
+     bench, so a wrong slot there would go                               slot 13's link is caught.
+     unseen.                                                             The branch (``nfb_pool.sv``,
+                                                                         line 618) is still not
+                                                                         reached
+15   The bench's update during the fetch     A copy of the RTL with the  Updates at edges 1 to 3
+     after a core reset shows a lost update  configuration start's       pass on the copy; the
+     only at the first ``ring_clk`` edge     ``!config_req`` stuck at 1  update at edge 0 fails
+     after the banks load, which rests on    (``reset_sweep``)
+     the bench's clock ratio of 12.09.
+16   The pool's list layouts in              Reading of the bounds       Bounds of 1,272 to 2,650
+     ``miss_storm`` are bounded by one miss  against the drains          cycles against drains of
+     round trip per group of the busiest                                 114 to 327 cycles
+     bank, so a slow drain that stays under
+     that bound is not seen.
 ===  ======================================  ==========================  ==========================
 
 4 Review of the first full pass
