@@ -98,4 +98,7 @@ bank_r13_ir_eco        5399942   sign-off      -7.1      -7.1         0.2       
 top_dp30               none      detail place  -195.1    -114,960.3   -22.8      n/a       n/a    80,317      top_place_5.rst
 top_dp31               3c6bd94   detail place  -181.4    -1,968.0     -21.4      n/a       n/a    84,943      top_place_5.rst
 top_dp32               8484323   detail place  -210.3    -1,506.9     -22.0      n/a       n/a    84,398      top_place_6.rst
+bank_r14_route         8484323   route         -17.5     -179.5       -0.9       0         0      32,059      bank_route_8.rst
+bank_r14_eco1          2b00e15   sign-off      0.0       0.0          -3.8       n/a       0      n/a         bank_route_8.rst
+bank_r14_eco2          736b909   sign-off      0.0       0.0          0.9        n/a       0      32,104      bank_route_8.rst
 =====================  ========  ============  ========  ===========  =========  ========  =====  ==========  =======================
