@@ -74,13 +74,21 @@ Clock skew, slow               60.0 ps                 not read                6
 Power over the virus phase     18.60 mW                18.72 mW                18.72 mW
 Utilization, SLVT share        58.7%, 9.4%             not read                58.7%, 9.1%
 Standard cells                 32,098                  not read                32,104
-Sign-off verdict               OPEN                    FAIL (hold, pending)    see below
+Sign-off verdict               OPEN                    FAIL (hold, pending)    PASS
 =============================  ======================  ======================  ======================
 
 On ``bank_r14_eco2`` every check of the sign-off run passed, and the run
 failed only on the pending rows of the three misses, which nothing failed
-under any more. Those rows were removed, and the recorded run is in
-``runs/signoff.csv``. The scan shift through all three chains, the
+under any more. Those rows were removed, and the run recorded in ``runs/signoff.csv``
+(``signoff run signoff/nfb_bank.ir_eco.toml --record``, 8 threads, 2,227 s)
+ends as below.
+
+.. code-block:: text
+
+   PASS  slack        36 of 36 items passed
+   PASS  ir           2 of 2 items passed
+   PASS  goals        2 of 2 items passed
+   SIGNOFF PASS nfb_bank.ir_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record The scan shift through all three chains, the
 four-state reset simulation, the clock check at three corners and the
 utilization check passed.
 

@@ -17,24 +17,24 @@ nfb_bank,setup_slack_ns,-0.008233
 nfb_bank,synth_cells,28629
 nfb_bank,timed_endpoints,14008
 nfb_bank,wire_length_um,293459
-nfb_bank.ir_eco,bench_fill_beats_per_cycle,0.981
+nfb_bank.ir_eco,bench_fill_beats_per_cycle,0.984
 nfb_bank.ir_eco,bench_hit_latency_cycles,10
 nfb_bank.ir_eco,bench_lane_beats_per_cycle,8
-nfb_bank.ir_eco,bench_virus_from_ns,3539
-nfb_bank.ir_eco,bench_virus_to_ns,4372
-nfb_bank.ir_eco,cell_area_um2,4096.75
+nfb_bank.ir_eco,bench_virus_from_ns,3607.3
+nfb_bank.ir_eco,bench_virus_to_ns,4440.3
+nfb_bank.ir_eco,cell_area_um2,4096.4
 nfb_bank.ir_eco,core_area_um2,12055.9
 nfb_bank.ir_eco,die_area_um2,12536
 nfb_bank.ir_eco,excepted_endpoints,284
 nfb_bank.ir_eco,exceptions,12
-nfb_bank.ir_eco,hold_slack_ns,-0.002356
+nfb_bank.ir_eco,hold_slack_ns,0.00089
 nfb_bank.ir_eco,max_delays_ns,0.833
 nfb_bank.ir_eco,period_ns,0.833
-nfb_bank.ir_eco,power_mw,18.6145
-nfb_bank.ir_eco,setup_slack_ns,-0.007122
+nfb_bank.ir_eco,power_mw,18.7229
+nfb_bank.ir_eco,setup_slack_ns,0.006905
 nfb_bank.ir_eco,synth_cells,27201
 nfb_bank.ir_eco,timed_endpoints,14964
-nfb_bank.ir_eco,wire_length_um,290591
+nfb_bank.ir_eco,wire_length_um,290581
 nfb_top,bench_fill_beats_per_cycle,1
 nfb_top,bench_hit_latency_cycles,10
 nfb_top,bench_lane_beats_per_cycle,8
