@@ -88,8 +88,9 @@ ends as below.
    PASS  slack        36 of 36 items passed
    PASS  ir           2 of 2 items passed
    PASS  goals        2 of 2 items passed
-   SIGNOFF PASS nfb_bank.ir_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record The scan shift through all three chains, the
-four-state reset simulation, the clock check at three corners and the
+   SIGNOFF PASS nfb_bank.ir_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+The scan shift through all three chains, the four-state reset simulation, the clock check at three corners and the
 utilization check passed.
 
 The routed partition after its IR ECO, drawn from ``ir_eco.odb``, is below.
