@@ -101,4 +101,5 @@ top_dp32               8484323   detail place  -210.3    -1,506.9     -22.0     
 bank_r14_route         8484323   route         -17.5     -179.5       -0.9       0         0      32,059      bank_route_8.rst
 bank_r14_eco1          2b00e15   sign-off      0.0       0.0          -3.8       n/a       0      n/a         bank_route_8.rst
 bank_r14_eco2          736b909   sign-off      0.0       0.0          0.9        n/a       0      32,104      bank_route_8.rst
+top_cts32              2b00e15   clock tree    -99.8     -4,152.4     6.4        n/a       n/a    93,111      top_route_7.rst
 =====================  ========  ============  ========  ===========  =========  ========  =====  ==========  =======================

@@ -18,7 +18,7 @@ and register description in `doc/interface.rst`, and the run records in
 ## Status
 
 The design is **not signed off**: the partition signs off, the top of the
-current RTL is placed but not routed. The RTL was frozen at commit 258aa3a:
+current RTL has reached its clock tree and is not routed. The RTL was frozen at commit 258aa3a:
 from there on an RTL change needs a reason from a run's report, a review
 finding or a failing test, named in its commit. The block outline is
 600 x 240 um, with the four partitions frozen at 119.66 x 104.76 um in a row
@@ -44,9 +44,12 @@ own checks pass on it.
 The top of the current RTL (`top_dp32`, 8484323, `runs/top_place_6.rst`)
 meets the placement target on every functional endpoint (worst -24.0 ps
 against -42 ps); the four endpoints below it are the partitions' scan
-output port paths before stitching. Its tree stage, route, ECOs and
-sign-off have not run to the end, so the top's rows of `signoff/pending`
-are still those of the last routed top.
+output port paths before stitching. Its tree stage (`top_cts32`,
+`runs/top_route_7.rst`) reads setup -99.8 ps at SS after repair, from the L1
+input `l1_miss_ready` into the miss port's clock-gate enables, whose gates
+are clocked 128 ps ahead of the port budget's reference, and -50 to -77 ps
+in the steering. Its route, ECOs and sign-off have not run, so the top's
+rows of `signoff/pending` are still those of the last routed top.
 
 The last routed top is `top_t25` on `bank_r8` (`runs/top_route_5.rst`,
 5bb7f15), of the RTL before the request-path mends. It signs off OPEN on
@@ -130,9 +133,12 @@ utilization with the SLVT share. `signoff/nfb_bank.toml` and
 
 ## Open items
 
-- The top of the current RTL is placed (`top_dp32`) but its tree stage,
-  route, ECOs, IR ECO and sign-off have not run, so `make signoff` has
-  never run to the end and the top's pending rows are of `top_t25`.
+- The top of the current RTL has reached its tree stage (`top_cts32`,
+  setup -99.8 ps at SS), and its route, ECOs, IR ECO and sign-off have not
+  run, so `make signoff` has never run to the end and the top's pending rows
+  are of `top_t25`. The miss port's registers that take `l1_miss_ready`
+  need to come off the clock gates (`ungated_registers`) before the top is
+  routed (`runs/top_route_7.rst`).
 - A router session on a routed level goes over the whole level however few
   nets change. With the wires of unchanged nets now kept through the
   incremental route's end, its first pass on `bank_r9`'s ECO left 1,547
