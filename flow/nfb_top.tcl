@@ -19,9 +19,12 @@ set clock_gate_cell  ICGx1
 set clock_gate_min_flops 4
 # Registers whose enable comes too late for a clock gate keep a multiplexer:
 # every register of the steering, whose enables follow the credit
-# arbitration, and the pool's replay offer, which the replay grant loads. A
-# gate's clock arrives a subtree ahead of its registers.
-set ungated_registers {*u_steering/w:* *u_pool/w:offer_* *u_pool/w:replay_bank}
+# arbitration, the pool's replay offer, which the replay grant loads, and the
+# miss port's read pointers and L1 port register, which load on a send that
+# waits for the L1 input l1_miss_ready. A gate's clock arrives a subtree
+# ahead of its registers.
+set ungated_registers {*u_steering/w:* *u_pool/w:offer_* *u_pool/w:replay_bank
+                       *u_miss_port/w:read_pointer* *u_miss_port/w:l1_miss_node}
 # The reset trees' branch registers, one for each partition and one for the
 # top, merged into one flop that drove all four partitions' reset pins from
 # the spine; flat timing of top_t25 read -16.7 ps inside u_bank0 behind it.
