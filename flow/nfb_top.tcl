@@ -52,9 +52,9 @@ set clock_gate_test_pin  SE
 set scan_enable_port     scan_en
 set scan_in_port         scan_in
 set scan_out_port        scan_out
-# Scan output ports whose paths placement repair sets apart until stitching
+# Scan ports whose paths placement repair sets apart until stitching
 # (flow/scripts/global_place.tcl)
-set place_unstitched_ports {scan_out*}
+set place_unstitched_ports {scan_in* scan_out*}
 set scan_chain_clocks    [concat [lrepeat 8 clk] ring_clk]
 set scan_length_spread   1
 set scan_band_height     3.24

@@ -147,24 +147,35 @@ if {[info exists place_max_fanout] && $place_max_fanout > 0} {
 repair_design
 
 # Before scan stitching, a level whose chains pass through partitions has its
-# scan output ports driven straight from the last partition's chain end.
-# Stitching puts this level's flops in between, so these port paths do not
-# exist in the stitched netlist and no repair here can mend them. Left in,
-# they stay the worst endpoints and repair_timing spends its passes on them:
-# on the top at 55db889 (8 threads) it stopped at -225.3 ps on scan_out[7]
-# with 575 endpoints below zero and the worst functional one at -81.7 ps;
-# with the ports set apart, a second repair on that placement reached
-# -15.9 ps with 38. The exception lives in this session only, for the
-# repair; the summaries report every path.
+# scan input ports wired straight to the first partition's chain input and
+# its scan output ports to the last partition's chain end. Stitching puts
+# this level's flops in between, so these port paths do not exist in the
+# stitched netlist and no repair here can mend them. Left in, they stay the
+# worst endpoints and repair_timing spends its passes on them: on the top at
+# 55db889 (8 threads) it stopped at -225.3 ps on scan_out[7], with the worst
+# functional endpoint at -81.7 ps. With the outputs set apart it stopped on
+# u_bank3/scan_in[1] (-40.6 ps, from scan_in[7]), the steering at -37.7 ps.
+# The exception lives in this session only, for the repair; the summaries
+# report every path.
 set unstitched {}
 if {[info exists place_unstitched_ports]} {
-    set unstitched [get_ports $place_unstitched_ports]
-    set_false_path -to $unstitched
-    puts "global place: [llength $unstitched] unstitched scan output ports set apart from repair"
+    foreach port [get_ports $place_unstitched_ports] {
+        lappend unstitched $port
+        if {[get_property $port direction] eq "input"} {
+            set_false_path -from $port
+        } else {
+            set_false_path -to $port
+        }
+    }
+    puts "global place: [llength $unstitched] unstitched scan ports set apart from repair"
 }
 repair_timing -setup -setup_margin $setup_margin_ps -skip_last_gasp
-if {[llength $unstitched] > 0} {
-    unset_path_exceptions -to $unstitched
+foreach port $unstitched {
+    if {[get_property $port direction] eq "input"} {
+        unset_path_exceptions -from $port
+    } else {
+        unset_path_exceptions -to $port
+    }
 }
 report_timing_summary global_place_repaired
 report_cells global_place
