@@ -137,6 +137,27 @@ if {[info exists eco_skew_cell] && $eco_skew_cell ne ""} {
         if {$data_slack >= $eco_skew_slack_ps} {
             continue
         }
+        # A register whose worst hold path comes from an input port takes a
+        # skew cell only where that path's hold slack covers the cell's delay
+        # and the hold bound without hold repair. The port's hold is read
+        # against the port budget's reference register, which the skew cells
+        # and the route move, and such a window is narrow: on the
+        # partition's fill_seen (hold 18.3 ps from fill_valid) the cell and
+        # the hold repair behind it read +0.9 ps in the ECO and -3.0 ps at
+        # sign-off (bank_r15), as -3.8 ps on bank_r14_eco1. Only the data
+        # pin is traced; the scan pins come from scan_en and the chain.
+        set port_hold ""
+        foreach pin [get_pins -of_objects $register -filter "lib_pin_name==D"] {
+            set path [lindex [find_timing_paths -to $pin -path_delay min] 0]
+            if {$path ne "" && [llength [get_ports -quiet [get_full_name [get_property $path startpoint]]]] > 0} {
+                set port_hold [get_property $path slack]
+            }
+        }
+        if {$port_hold ne "" && $port_hold < $eco_skew_delay_ps + $eco_skew_hold_slack_ps} {
+            puts [format "eco: skew kept off %s at %.1f ps, hold %.1f ps from an input port" \
+                [get_full_name $register] $data_slack $port_hold]
+            continue
+        }
         set launch_slack 1e9
         foreach pin [get_pins -of_objects $register -filter "direction==output"] {
             set slack [get_property $pin slack_max]
