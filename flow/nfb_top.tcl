@@ -162,6 +162,11 @@ set placement_regions {}
 set place_density    0.55
 set place_pad        1
 set setup_margin_ps  0
+# The placement's setup repair runs twice. On the placement of 703b1a9
+# (8 threads) the flow's single call stopped at -39.1 ps with 302 endpoints
+# below zero; a second call on that database took it to -19.0 ps with 89
+# (TNS -3,876.3 to -444.3 ps) in 216 s.
+set place_repair_passes 2
 # Placement splits nets over 40 loads. top_t25's placement had 163 such
 # nets, and its routed worst path (-93.6 ps before the ECO) ran through a
 # BUFx10 with 63 loads whose far OAI21 load took 162.7 ps with its wire. On

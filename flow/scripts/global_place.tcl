@@ -169,7 +169,13 @@ if {[info exists place_unstitched_ports]} {
     }
     puts "global place: [llength $unstitched] unstitched scan ports set apart from repair"
 }
-repair_timing -setup -setup_margin $setup_margin_ps -skip_last_gasp
+# A level may repair in more than one call (place_repair_passes): each call
+# stops once its passes no longer gain, and a second call starts over from
+# the worst endpoints.
+set repair_passes [expr {[info exists place_repair_passes] ? $place_repair_passes : 1}]
+for {set pass 1} {$pass <= $repair_passes} {incr pass} {
+    repair_timing -setup -setup_margin $setup_margin_ps -skip_last_gasp
+}
 foreach port $unstitched {
     if {[get_property $port direction] eq "input"} {
         unset_path_exceptions -from $port
