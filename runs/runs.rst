@@ -102,4 +102,8 @@ bank_r14_route         8484323   route         -17.5     -179.5       -0.9      
 bank_r14_eco1          2b00e15   sign-off      0.0       0.0          -3.8       n/a       0      n/a         bank_route_8.rst
 bank_r14_eco2          736b909   sign-off      0.0       0.0          0.9        n/a       0      32,104      bank_route_8.rst
 top_cts32              2b00e15   clock tree    -99.8     -4,152.4     6.4        n/a       n/a    93,111      top_route_7.rst
+bank_r15_route         55db889   route         -27.5     -146.7       0.7        0         0      32,061      bank_route_9.rst
+bank_r15_eco1          55db889   sign-off      8.2       n/a          -3.0       n/a       0      32,098      bank_route_9.rst
+top_dp33               55db889   detail place  -219.6    -12,796.1    -22.1      n/a       n/a    84,299      top_place_7.rst
+top_dp35               703b1a9   detail place  -264.8    -4,786.2     -22.1      n/a       n/a    84,139      top_place_7.rst
 =====================  ========  ============  ========  ===========  =========  ========  =====  ==========  =======================
