@@ -106,4 +106,6 @@ bank_r15_route         55db889   route         -27.5     -146.7       0.7       
 bank_r15_eco1          55db889   sign-off      8.2       n/a          -3.0       n/a       0      32,098      bank_route_9.rst
 top_dp33               55db889   detail place  -219.6    -12,796.1    -22.1      n/a       n/a    84,299      top_place_7.rst
 top_dp35               703b1a9   detail place  -264.8    -4,786.2     -22.1      n/a       n/a    84,139      top_place_7.rst
+bank_r15_eco2          20fd999   sign-off      -6.6      -6.6         -1.2       n/a       0      32,094      bank_route_9.rst
+top_cts35              703b1a9   clock tree    -72.9     -829.1       5.3        n/a       n/a    93,122      top_route_8.rst
 =====================  ========  ============  ========  ===========  =========  ========  =====  ==========  =======================

@@ -17,8 +17,10 @@ and register description in `doc/interface.rst`, and the run records in
 
 ## Status
 
-The design is **not signed off**: the partition signs off, the top of the
-current RTL has reached its clock tree and is not routed. The RTL was frozen at commit 258aa3a:
+The design is **not signed off**: the partition of the current flow misses
+its sign-off by 6.6 ps of setup and 1.2 ps of hold at two port paths, and
+the top of the current RTL has reached its clock tree and is not routed.
+The RTL was frozen at commit 258aa3a:
 from there on an RTL change needs a reason from a run's report, a review
 finding or a failing test, named in its commit. The block outline is
 600 x 240 um, with the four partitions frozen at 119.66 x 104.76 um in a row
@@ -33,23 +35,31 @@ comes back as a miss group always finds a slot at every window limit
 pass at both levels at cfcf6f4, and both levels meet their mutant bars
 (`runs/mutants.rst`).
 
-The partition `bank_r14` (`runs/bank_route_8.rst`, 736b909) is routed from
-a clean build, closed by its routed ECO with useful skew and taken through
-its IR ECO and views. Its recorded sign-off run on
-`signoff/nfb_bank.ir_eco.toml` gives SIGNOFF PASS: setup +6.9 ps and hold
-+2.0 ps at SS, hold +0.9 ps at FF, IR drop 0.222% against the IR ECO's goal
-of 0.25% (estimate), clock skew 60.0 ps. The scan shift and the project's
-own checks pass on it.
+The last partition that signed off is `bank_r14_eco2`
+(`runs/bank_route_8.rst`, 736b909): its recorded sign-off run on
+`signoff/nfb_bank.ir_eco.toml` gives SIGNOFF PASS, with setup +6.9 ps and
+hold +2.0 ps at SS, hold +0.9 ps at FF, IR drop 0.222% against the IR ECO's
+goal of 0.25% (estimate) and clock skew 60.0 ps, and the scan shift and the
+project's own checks pass on it. Rebuilt with the same RTL and stage
+scripts from an empty build folder (`bank_r15`, `runs/bank_route_9.rst`),
+the partition routed differently and missed hold by 3.0 ps at SS at the
+port path `fill_valid` into `u_fill_write/fill_seen`, behind a skew cell of
+the ECO, as `bank_r14_eco1` had. From 20fd999 the ECO gives no skew cell to
+a register whose port hold is under 42 ps; its second ECO (`bank_r15_eco2`)
+then missed setup by 6.6 ps at `miss_accept` into `u_miss_table/accept_seen`
+and hold by 1.2 ps at SS at `replay_tags[1]`, both port paths
+(`signoff/pending`). Every other check of that run passed.
 
-The top of the current RTL (`top_dp32`, 8484323, `runs/top_place_6.rst`)
-meets the placement target on every functional endpoint (worst -24.0 ps
-against -42 ps); the four endpoints below it are the partitions' scan
-output port paths before stitching. Its tree stage (`top_cts32`,
-`runs/top_route_7.rst`) reads setup -99.8 ps at SS after repair, from the L1
-input `l1_miss_ready` into the miss port's clock-gate enables, whose gates
-are clocked 128 ps ahead of the port budget's reference, and -50 to -77 ps
-in the steering. Its route, ECOs and sign-off have not run, so the top's
-rows of `signoff/pending` are still those of the last routed top.
+The top of the current RTL (`top_dp35`, 703b1a9, `runs/top_place_7.rst`)
+meets the placement target on every functional endpoint (worst -37.7 ps
+against -42 ps), once the placement's repair sets apart the scan port paths
+that stitching replaces. Its tree stage (`top_cts35`,
+`runs/top_route_8.rst`), with the miss port's read pointers off the clock
+gates, reads setup -72.9 ps at SS after repair and hold +5.3 ps at FF: the
+steering's free counts and stall registers at -46 to -71 ps, the pool at
+-40 ps and the miss port at -35 ps. Its route, ECOs and sign-off have not
+run, so the top's rows of `signoff/pending` are still those of the last
+routed top.
 
 The last routed top is `top_t25` on `bank_r8` (`runs/top_route_5.rst`,
 5bb7f15), of the RTL before the request-path mends. It signs off OPEN on
@@ -80,8 +90,8 @@ results, with the run and commit of each figure.
 | Fill beats a cycle, workload | at least 0.95 | 0.984 | bench `test=workload`, `top_fn`, 8484323 |
 | Line and branch coverage of the RTL | at least 90% | 99.9%, 99.8% (one exclusion; one branch of the pool's second-slot update not reached) | `make coverage`, cfcf6f4 |
 | Bank setup WNS at placement, slow | at least -42 ps | -3.7 ps at detailed placement, -10.6 ps after scan stitching | `bank_r12`, 494f2d2, `runs/bank_route_6.rst` |
-| Top setup WNS at placement, slow | at least -42 ps | -24.0 ps on the functional paths; 4 endpoints below -42 ps, all scan output port paths before stitching (-210.3 ps), TNS -1,506.9 ps | `top_dp32`, 8484323, `runs/top_place_6.rst` |
-| Bank setup / hold after routing | at least 0 | +6.9 ps / +2.0 ps at SS, hold +0.9 ps at FF, after the IR ECO | `bank_r14` sign-off run, 736b909, `runs/bank_route_8.rst` |
+| Top setup WNS at placement, slow | at least -42 ps | -37.7 ps on the functional paths; 5 endpoints below -42 ps, all scan port paths before stitching (-264.8 ps at `scan_out[7]`) | `top_dp35`, 703b1a9, `runs/top_place_7.rst` |
+| Bank setup / hold after routing | at least 0 | -6.6 ps / -1.2 ps at SS, hold +0.6 ps at FF, after the IR ECO (`bank_r14_eco2` at 736b909: +6.9 ps / +2.0 ps at SS, +0.9 ps at FF) | `bank_r15_eco2` sign-off run, 20fd999, `runs/bank_route_9.rst` |
 | Bank clock pin slew, TT | at most 60 ps | 31.6 ps | `bank_r14` sign-off run, 736b909 |
 | Top setup / hold after routing | at least 0 | -59.5 ps / -7.2 ps | `top_t25` sign-off run; stages to route cc53bff, ECO and fill 5bb7f15 |
 | Clock insertion / skew across the hierarchy, slow | at most 595 ps / 100 ps | 459.8 ps / 94.6 ps (72.3 ps at TT, 59.1 ps at FF) | `make top-clock-check` on `top_t25` with `bank_r8` |
@@ -133,12 +143,21 @@ utilization with the SLVT share. `signoff/nfb_bank.toml` and
 
 ## Open items
 
-- The top of the current RTL has reached its tree stage (`top_cts32`,
-  setup -99.8 ps at SS), and its route, ECOs, IR ECO and sign-off have not
-  run, so `make signoff` has never run to the end and the top's pending rows
-  are of `top_t25`. The miss port's registers that take `l1_miss_ready`
-  need to come off the clock gates (`ungated_registers`) before the top is
-  routed (`runs/top_route_7.rst`).
+- The top of the current RTL has reached its tree stage (`top_cts35`,
+  setup -72.9 ps at SS, `runs/top_route_8.rst`), and its route, ECOs, IR
+  ECO and sign-off have not run, so `make signoff` has never run to the end
+  and the top's pending rows are of `top_t25`. The steering's free counts
+  and stall registers lose 30 to 35 ps from placement to the tree stage and
+  are the next item before the top is routed. The placement at 391dad3
+  repairs in two calls (-19.0 ps in a trial on `top_dp35`); no placement
+  has run with it.
+- The partition's ECO does not close its port paths with narrow setup and
+  hold windows on every route: `bank_r14_eco2` passed, and the same RTL
+  and scripts rebuilt as `bank_r15` missed at `fill_valid`, then, with the
+  skew bound of 20fd999, at `miss_accept` (setup -6.6 ps) and
+  `replay_tags[1]` (hold -1.2 ps) (`runs/bank_route_9.rst`). The ECO's
+  skew cells and route move the port budget's reference register, which
+  its own estimate does not follow.
 - A router session on a routed level goes over the whole level however few
   nets change. With the wires of unchanged nets now kept through the
   incremental route's end, its first pass on `bank_r9`'s ECO left 1,547
@@ -180,4 +199,5 @@ utilization with the SLVT share. `signoff/nfb_bank.toml` and
 - Coverage does not reach the pool's second-slot update on a push in the
   cycle of a pop from a list of two groups (`nfb_pool.sv`, line 618).
 - The partition's port registers' clock skew reads 40.5 ps at SS against
-  its limit of 41.65 ps on `bank_r14`, a margin of 1.2 ps.
+  its limit of 41.65 ps on `bank_r14`, a margin of 1.2 ps (34.0 ps on
+  `bank_r15_eco2`).
