@@ -154,7 +154,8 @@ repair_design
 # worst endpoints and repair_timing spends its passes on them: on the top at
 # 55db889 (8 threads) it stopped at -225.3 ps on scan_out[7], with the worst
 # functional endpoint at -81.7 ps. With the outputs set apart it stopped on
-# u_bank3/scan_in[1] (-40.6 ps, from scan_in[7]), the steering at -37.7 ps.
+# u_bank3/scan_in[1] (-40.6 ps, from scan_in[7]), the steering at -37.7 ps;
+# with the inputs set apart as well, the functional endpoints read the same.
 # The exception lives in this session only, for the repair; the summaries
 # report every path.
 set unstitched {}
