@@ -58,8 +58,19 @@ zero, 111 of them below -30 ps.
   -71.2 ps (-37.7 ps at placement with ideal clocks) and the stall and
   admission registers from the pool's ``candidate_bank`` at -46 to -61 ps.
   The steering lost 30 to 35 ps from placement to the tree stage, as in
-  ``top_cts32`` (-24.0 ps placed, -77.5 ps after the tree); the clock
-  arrivals of its launch and capture registers were not read.
+  ``top_cts32`` (-24.0 ps placed, -77.5 ps after the tree). On two of the
+  paths the launch was clocked late against the capture (SS, placement
+  parasitics, the same database):
+
+  .. code-block:: text
+
+     u_pool/candidate_bank[0]/CLK   579.9 ps  trunk root0, delay buffer 93.8 ps, tap19 91.1 ps, group45
+     u_steering/push_waiting[5]/CLK 477.4 ps  trunk root1, delay buffer 62.8 ps, tap50 37.8 ps, group145
+     u_bank0/clk                    300.2 ps  trunk, then 395.7 ps to credit_return[2] in the view
+     u_steering/free[0][6]/CLK      468.3 ps
+
+  The pool's register is clocked 102.5 ps after the steering's, most of it
+  in the trunk's delay buffer and the tap's wire (84.3 ps between them).
 - **Lane outputs.** The worst lane output register reads -11.1 ps; in
   ``top_cts32`` a few ``lane_beat_data`` bits read -48 to -52 ps.
 
