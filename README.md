@@ -147,8 +147,10 @@ utilization with the SLVT share. `signoff/nfb_bank.toml` and
   setup -72.9 ps at SS, `runs/top_route_8.rst`), and its route, ECOs, IR
   ECO and sign-off have not run, so `make signoff` has never run to the end
   and the top's pending rows are of `top_t25`. The steering's free counts
-  and stall registers lose 30 to 35 ps from placement to the tree stage and
-  are the next item before the top is routed. The placement at 391dad3
+  and stall registers lose 30 to 35 ps from placement to the tree stage,
+  where the pool's launch registers are clocked up to 102.5 ps after them
+  through a trunk delay buffer and a long tap wire; that tree is the next
+  item before the top is routed. The placement at 391dad3
   repairs in two calls (-19.0 ps in a trial on `top_dp35`); no placement
   has run with it.
 - The partition's ECO does not close its port paths with narrow setup and
