@@ -11,13 +11,5 @@ set ir_eco_layer      M5
 set ir_eco_nets       {VDD VSS}
 set ir_eco_track_step 1
 
-# Clearance in um to other nets. Shapes wider than 25 nm on M4 to M6 keep
-# 72 nm from any other, and the clock's wider wires count as such.
-set ir_eco_clearance {
-    default 0.080
-    M2      0.050
-    M3      0.050
-    V2      0.050
-    V3      0.050
-    V4      0.050
-}
+# Clearance to other nets as for the reserved straps (flow/nfb_bank.tcl)
+set ir_eco_clearance $supply_strap_clearance

@@ -100,6 +100,32 @@ set grid_connects    {{M1 M2} {M2 M5} {M5 M6}}
 set sram_connects    {{M4 M5}}
 set block_connects   {}
 
+# Under each data SRAM the south band holds the flank buses' pin registers
+# and buffers and the beat registers, the partition's densest current. There
+# the M5 straps stand at half the grid's pitch, reserved ahead of placement.
+# Left to the IR ECO's copies on the tracks that routing left free, that band
+# read 0.245% before and 0.244% after the ECO on bank_r9, 0.257% after it on
+# bank_r13, and 0.303% after it on a rebuild of d022aed, against the ECO's
+# goal of 0.25%. The windows reach from the core's edge to the SRAMs' halo
+# and over the flank buses' pin rows.
+set reserved_strap_layer   M5
+set reserved_strap_windows {
+    {1.08  1.08 36.00  17.68}
+    {83.70 1.08 118.584 17.68}
+}
+
+# Clearance in um of copied supply straps to other nets, by layer. Shapes
+# wider than 25 nm on M4 to M6 keep 72 nm from any other, and the clock's
+# wider wires count as such.
+set supply_strap_clearance {
+    default 0.080
+    M2      0.050
+    M3      0.050
+    V2      0.050
+    V3      0.050
+    V4      0.050
+}
+
 # -----------------------------------------------------------------------------
 # Static IR drop on the floorplan grid
 # -----------------------------------------------------------------------------

@@ -70,4 +70,31 @@ if {[llength $blocks] > 0} {
 }
 
 pdngen
+
+# -----------------------------------------------------------------------------
+# Reserved straps
+# -----------------------------------------------------------------------------
+# Where the level names windows (reserved_strap_windows), each grid strap of
+# reserved_strap_layer that crosses one is copied into it at half the grid's
+# pitch, with its via stacks, ahead of placement and routing, so that the
+# supply there does not rest on the tracks that routing leaves free.
+if {[info exists reserved_strap_windows] && [llength $reserved_strap_windows] > 0} {
+    set strap_layer_name $reserved_strap_layer
+    set strap_nets       {VDD VSS}
+    set strap_track_step 1
+    set strap_clearance  $supply_strap_clearance
+    set strap_windows    $reserved_strap_windows
+    source [file dirname [info script]]/supply_straps.tcl
+
+    set handle [open $reports_dir/pdn_straps.txt w]
+    puts $handle "Supply straps reserved on $reserved_strap_layer in [llength $reserved_strap_windows] windows"
+    dict for {key value} $counts {
+        puts $handle [format "%-32s %s" $key [expr {[string match "*um" $key] ? [format %.1f $value] : $value}]]
+    }
+    close $handle
+    puts [exec cat $reports_dir/pdn_straps.txt]
+    if {[llength $added] == 0} {
+        utl::error FLW 903 "no strap of $reserved_strap_layer could be reserved"
+    }
+}
 save_stage pdn
