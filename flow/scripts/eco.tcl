@@ -206,6 +206,16 @@ if {[info exists eco_partition_clock_cell] && $eco_partition_clock_cell ne ""} {
     puts "eco: [llength $sized] partition clock drivers to $eco_partition_clock_cell"
 }
 
+# The port budgets are read against the register nearest the mean clock
+# arrival, which the skew cells and the partition clock drivers move, and a
+# skew cell on that register itself moves every port path with it. The
+# constraints are therefore read again with the cells in place, so that the
+# repair below reads the ports against the register that sign-off will take.
+read_constraints 1
+foreach {key pin} [array get ::clock_arrival::chosen] {
+    puts "eco: port budget reference $key"
+}
+
 # Slew and capacitance are repaired on the extracted wires first, slew
 # eco_slew_margin_pct under its limit, where the level's settings name it.
 if {[info exists eco_slew_margin_pct]} {
