@@ -744,7 +744,12 @@ destination cycles after the request, so that limit leaves it settled with a ful
 8 Power grid and IR budget
 ==========================
 
-A partition's grid is M1 and M2 rails with M5 and M6 straps, and its supply pins are on M6. The
+A partition's grid is M1 and M2 rails with M5 and M6 straps, and its supply pins are on M6. In the
+band under each data SRAM, from the core's south edge to the SRAM's halo and over the flank
+buses' pin rows, the M5 straps stand at half the grid's pitch, 1.35 um, reserved before placement
+(``reserved_strap_windows``): that band holds the flank buses' pin registers and buffers and the
+beat registers, the partition's densest current, among pins and bus wires where routing leaves
+few free M5 tracks to the IR ECO (section 8.2). The
 top adds M7 straps, which reach the partitions' M6 pins and the spine's cells, and M8 and M9
 meshes. The bumps are a 50 um grid over the whole block, about 60 of them, with VDD and VSS
 alternating, and each bump feeds the M9 and M8 straps across its whole pad.
@@ -850,13 +855,14 @@ M5 in a partition and M7 at the top, onto free tracks between the grid's straps,
 the via stacks to the rails and the vias to the layers above and below that the grid has at the
 same places. Each copy keeps only the spans that clear every other net's shape by 50 to 100 nm
 and the vias that land on metal of their own net, and is placed at the shift that joins the most
-vias. The grid leaves no M8 track free, since its 2 um straps stand at the 1 um spacing that the
-kit requires beside wide metal, and reserves none on M7. The ECO therefore takes the M5 and M7
-tracks that routing left free. Each level has its own sign-off configuration for the ECO
+vias. A copy takes no span that a strap of its own net already covers, so in a partition's
+reserved band it adds nothing to the reserved straps. The grid leaves no M8 track free, since its
+2 um straps stand at the 1 um spacing that the kit requires beside wide metal, and reserves none
+on M7. The ECO therefore takes the M5 and M7 tracks that routing left free. Each level has its own sign-off configuration for the ECO
 (``signoff/nfb_bank.ir_eco.toml``, ``signoff/nfb_top.ir_eco.toml``), which holds the final
 database as its frozen start and states the targets below as goals. The measured figures are
 estimates, since they rest on the typical-only SRAM views, and are recorded in
-``runs/ir_eco_1.rst``.
+``runs/ir_eco_1.rst`` and ``runs/bank_route_10.rst``.
 
 ======================  ================  ================  ===========================
 Figure                  Partition target  Top target        Measured after the ECO
@@ -865,6 +871,10 @@ IR peak, either rail    0.25%             0.95%             0.244% (``bank_r9``)
                                                             0.680% (``top_t25``)
 Hot spots left          none              none              none at either level
 ======================  ================  ================  ===========================
+
+On the route of ``bank_r16``, the first with the reserved straps of section 8, the bands under
+the data SRAMs read 0.127% before the ECO, and the partition's peak is ``clkbuf_sram_0`` at
+0.318% on VSS, the hot spot of ``bank_r9``, which the ECO has to clear (estimates).
 
 9 Test and scan
 ===============

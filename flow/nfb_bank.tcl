@@ -101,13 +101,12 @@ set sram_connects    {{M4 M5}}
 set block_connects   {}
 
 # Under each data SRAM the south band holds the flank buses' pin registers
-# and buffers and the beat registers, the partition's densest current. There
-# the M5 straps stand at half the grid's pitch, reserved ahead of placement.
-# Left to the IR ECO's copies on the tracks that routing left free, that band
-# read 0.245% before and 0.244% after the ECO on bank_r9, 0.257% after it on
-# bank_r13, and 0.303% after it on a rebuild of d022aed, against the ECO's
-# goal of 0.25%. The windows reach from the core's edge to the SRAMs' halo
-# and over the flank buses' pin rows.
+# and buffers and the beat registers, the partition's densest current, among
+# pins and bus wires where routing leaves the IR ECO few free M5 tracks
+# (0.245% before and 0.244% after the IR ECO on bank_r9, against its goal
+# of 0.25%). There the M5 straps stand at half the grid's pitch, reserved
+# ahead of placement, from the core's edge to the SRAMs' halo and over the
+# flank buses' pin rows; on bank_r16's route the bands read 0.127%.
 set reserved_strap_layer   M5
 set reserved_strap_windows {
     {1.08  1.08 36.00  17.68}

@@ -108,4 +108,6 @@ top_dp33               55db889   detail place  -219.6    -12,796.1    -22.1     
 top_dp35               703b1a9   detail place  -264.8    -4,786.2     -22.1      n/a       n/a    84,139      top_place_7.rst
 bank_r15_eco2          20fd999   sign-off      -6.6      -6.6         -1.2       n/a       0      32,094      bank_route_9.rst
 top_cts35              703b1a9   clock tree    -72.9     -829.1       5.3        n/a       n/a    93,122      top_route_8.rst
+bank_r16_route         c20f98a   route         -25.3     -2,444.3     3.1        0         0      32,635      bank_route_10.rst
+bank_r16_eco           346be12   ECO estimate  -22.8     -66.3        3.1        n/a       n/a    n/a         bank_route_10.rst
 =====================  ========  ============  ========  ===========  =========  ========  =====  ==========  =======================
