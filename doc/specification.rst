@@ -874,7 +874,8 @@ Hot spots left          none              none              none at either level
 
 On the route of ``bank_r16``, the first with the reserved straps of section 8, the bands under
 the data SRAMs read 0.127% before the ECO, and the partition's peak is ``clkbuf_sram_0`` at
-0.318% on VSS, the hot spot of ``bank_r9``, which the ECO has to clear (estimates).
+0.318% on VSS, the hot spot of ``bank_r9``; the ECO takes it to 0.299%, over the target
+(estimates).
 
 9 Test and scan
 ===============

@@ -107,15 +107,32 @@ into 18.6 fF) do not fit. The port registers kept off skew cells for their
 port hold are the fill registers, ``u_fill_write/fill_seen`` (-24.9 ps
 before the repair, hold 41.5 ps) among them.
 
+The ECO routed in its first session (3,165 violations in the first pass,
+none after the seventh) and read on the extracted wires:
+
+.. code-block:: text
+
+   eco: setup WNS -19.5 ps, TNS -111.9 ps at slow; hold worst -0.6 ps at fast
+
+The worst setup path is then the input ``fill_valid`` into
+``u_fill_write/fill_seen``. The worst hold path at FF is the scan input of
+``u_window/entry_valid[8]`` from ``u_window/entry_owner[6]``, behind the
+skew cell ``eco_skew_49317`` (19.8 ps at FF). The repair had left every
+hold path at 3.1 ps or more at FF on its estimate, before the new nets
+were routed; that path was not traced further. The IR ECO then added 101 VDD straps
+(1,937 um) and 88 VSS straps (1,788 um).
+
 5 Not run or not read
 =====================
 
-- The ECO's detailed routing, the IR ECO and the sign-off run on
-  ``signoff/nfb_bank.ir_eco.toml`` had not ended when this record was
-  written, so the partition's sign-off figures of this flow, the IR ECO's
-  effect on ``clkbuf_sram_0`` and the hold at FF at sign-off are not
-  known. The rows of ``signoff/pending`` for ``nfb_bank.ir_eco`` carry the
-  figures above.
+- The whole sign-off run on ``signoff/nfb_bank.ir_eco.toml``, the scan
+  shift and the project's own checks had not ended when this record was
+  written; section 6 gives the sign-off checks that had.
+- A trial of the power grid stage alone, with two more windows beside the
+  tag SRAMs ((19.80, 93.60)-(41.20, 103.68) and (78.46, 93.60)-(99.86,
+  103.68) um), reserved straps at x = 40.66 um (VDD, to y = 103.43 um) and
+  40.42 um (VSS, to 103.16 um) beside ``clkbuf_sram_0``; the VSS copy stops
+  short of the top VSS rail at 103.68 um. It was not placed or routed.
 - The rebuild of d022aed on this machine was stopped in its global route's
   repair, so the miss reported for that commit (hold -0.5 ps at FF from
   ``fill_data[110]``, IR 0.303%) was not reproduced here, and its place was
@@ -123,3 +140,30 @@ before the repair, hold 41.5 ps) among them.
 - No run reserves straps beside the tag SRAMs. A window there would reach
   into the M5 tracks that the tag SRAMs' pins are reached by, and was not
   tried.
+
+6 Sign-off checks
+=================
+
+The sign-off command ran the checks of slack, power, IR and goals on the
+IR ECO database (``signoff run signoff/nfb_bank.ir_eco.toml --only
+slack,power,ir,goals -j 8``, 346be12 with the pending list of this
+commit's parent):
+
+.. code-block:: text
+
+   FAIL  slack        33 of 38 items passed, 139 s
+       fail setup/func/SS: -0.02326 ns (at least 0), fill_valid to u_fill_write/fill_seen$_SDFF_PN0_/D;
+       34 of 7027 endpoints miss, by 0.2144 ns in all
+       fail hold/func/FF: -0.00065 ns (at least 0), u_window/entry_owner[6]$_DFFE_PP_/QN to
+       u_window/entry_valid[8]$_SDFFE_PN0P_/SI; 1 of 7027 endpoints miss, by 0.00065 ns in all
+       fail hold/shift/FF: as hold/func/FF
+   PASS  power        4 of 4 items passed, 386 s
+   PASS  ir           2 of 2 items passed, 484 s
+       fail ir_drop_pct: 0.29943 (at most 0.25)
+   figures: power_mw=18.724 period_ns=0.833 setup_slack_ns=-0.02326 hold_slack_ns=-0.00065
+
+Hold at SS had no miss, so the pending rows of ``bank_r15_eco2`` for hold
+at SS (``replay_tags[1]``) were removed. The IR ECO took the peak at
+``clkbuf_sram_0`` from 0.318% to 0.299% on VSS; VDD peaks at 0.184% at
+``clkbuf_sram_1``, and the reserved bands read 0.121% (VDD) and 0.118%
+(VSS). Power and IR rest on the typical-only SRAM views and are estimates.

@@ -110,4 +110,5 @@ bank_r15_eco2          20fd999   sign-off      -6.6      -6.6         -1.2      
 top_cts35              703b1a9   clock tree    -72.9     -829.1       5.3        n/a       n/a    93,122      top_route_8.rst
 bank_r16_route         c20f98a   route         -25.3     -2,444.3     3.1        0         0      32,635      bank_route_10.rst
 bank_r16_eco           346be12   ECO estimate  -22.8     -66.3        3.1        n/a       n/a    n/a         bank_route_10.rst
+bank_r16_ir_eco        346be12   sign-off      -23.3     -214.4       -0.65      n/a       0      n/a         bank_route_10.rst
 =====================  ========  ============  ========  ===========  =========  ========  =====  ==========  =======================

@@ -18,11 +18,11 @@ and register description in `doc/interface.rst`, and the run records in
 ## Status
 
 The design is **not signed off**: the partition of the current flow
-(`bank_r16`, `runs/bank_route_10.rst`) reads setup -22.8 ps at SS at the
-port path `miss_accept` on its ECO's estimate and 0.318% of IR drop before
-its IR ECO at the SRAM clock buffer beside the west tag SRAM (estimate),
-against the IR ECO's goal of 0.25%, and the top of the current RTL has
-reached its clock tree and is not routed.
+(`bank_r16`, `runs/bank_route_10.rst`) fails its sign-off checks on setup
+(-23.3 ps at SS at the port path `fill_valid`), on hold (-0.65 ps at FF
+behind a skew cell of the ECO) and on the IR ECO's goal (0.299% at the SRAM
+clock buffer beside the west tag SRAM against 0.25%, estimate), and the top
+of the current RTL has reached its clock tree and is not routed.
 The RTL was frozen at commit 258aa3a:
 from there on an RTL change needs a reason from a run's report, a review
 finding or a failing test, named in its commit. The block outline is
@@ -61,10 +61,14 @@ budgets again after its skew cells, against the register that sign-off
 takes (`bank_r16`, c20f98a and 346be12, `runs/bank_route_10.rst`). On its
 route the bands read 0.127% against 0.245% on `bank_r9`, and the peak is
 the SRAM clock buffer `clkbuf_sram_0` beside the west tag SRAM, 0.318% on
-VSS before the IR ECO (estimates). Its ECO read setup -22.8 ps at SS at
-`miss_accept` into `u_miss_table/accept_seen`, whose register is clocked
-33 ps before the port budget's reference, and hold +3.1 ps at FF on its
-own estimate. Its sign-off run has not been read (`signoff/pending`).
+VSS before the IR ECO and 0.299% after it (estimates). The sign-off
+checks of slack, power, IR and goals on its IR ECO database read setup
+-23.3 ps at SS from `fill_valid` into `u_fill_write/fill_seen` (34
+endpoints), hold -0.65 ps at FF into the scan input of
+`u_window/entry_valid[8]` behind a skew cell of the ECO, where the ECO's
+estimate before routing its new nets read every hold path at 3.1 ps or
+more, and no hold miss at SS; the whole sign-off run has not been read
+(`signoff/pending`).
 
 The top of the current RTL (`top_dp35`, 703b1a9, `runs/top_place_7.rst`)
 meets the placement target on every functional endpoint (worst -37.7 ps
@@ -107,7 +111,7 @@ results, with the run and commit of each figure.
 | Line and branch coverage of the RTL | at least 90% | 99.9%, 99.8% (one exclusion; one branch of the pool's second-slot update not reached) | `make coverage`, cfcf6f4 |
 | Bank setup WNS at placement, slow | at least -42 ps | -3.7 ps at detailed placement, -10.6 ps after scan stitching | `bank_r12`, 494f2d2, `runs/bank_route_6.rst` |
 | Top setup WNS at placement, slow | at least -42 ps | -37.7 ps on the functional paths; 5 endpoints below -42 ps, all scan port paths before stitching (-264.8 ps at `scan_out[7]`) | `top_dp35`, 703b1a9, `runs/top_place_7.rst` |
-| Bank setup / hold after routing | at least 0 | -22.8 ps at SS, hold +3.1 ps at FF on the ECO's own estimate (sign-off not read); `bank_r15_eco2` at 20fd999: -6.6 ps / -1.2 ps at SS, +0.6 ps at FF after the IR ECO; `bank_r14_eco2` at 736b909: +6.9 ps / +2.0 ps at SS, +0.9 ps at FF | `bank_r16` ECO at 346be12, `runs/bank_route_10.rst`; sign-off runs, `runs/bank_route_9.rst`, `runs/bank_route_8.rst` |
+| Bank setup / hold after routing | at least 0 | -23.3 ps at SS, hold -0.65 ps at FF, none below zero at SS, after the IR ECO; `bank_r15_eco2` at 20fd999: -6.6 ps / -1.2 ps at SS, +0.6 ps at FF after the IR ECO; `bank_r14_eco2` at 736b909: +6.9 ps / +2.0 ps at SS, +0.9 ps at FF | `bank_r16` sign-off checks slack, power, IR and goals at 346be12, `runs/bank_route_10.rst`; sign-off runs, `runs/bank_route_9.rst`, `runs/bank_route_8.rst` |
 | Bank clock pin slew, TT | at most 60 ps | 31.6 ps | `bank_r14` sign-off run, 736b909 |
 | Top setup / hold after routing | at least 0 | -59.5 ps / -7.2 ps | `top_t25` sign-off run; stages to route cc53bff, ECO and fill 5bb7f15 |
 | Clock insertion / skew across the hierarchy, slow | at most 595 ps / 100 ps | 459.8 ps / 94.6 ps (72.3 ps at TT, 59.1 ps at FF) | `make top-clock-check` on `top_t25` with `bank_r8` |
@@ -118,7 +122,7 @@ results, with the run and commit of each figure.
 | Bank utilization at floorplan | 54% | 54.6% on the frozen outline | `bank_r6`, a5defda |
 | SLVT share, bank | at most 28% | 9.1% (utilization 58.7%) | `make bank-utilization-check` on `bank_r14`'s IR ECO, 736b909 |
 | SLVT share, top | at most 28% | 6.4% (utilization 42.5% of the core) | `make top-utilization-check` on `top_t25` |
-| Bank IR drop, routed | 0.5% | 0.318% VSS, 0.244% VDD at `clkbuf_sram_0` before the IR ECO, 0.127% in the reserved bands (estimates); `bank_r14`: 0.222% VDD, 0.216% VSS after the IR ECO | `bank_r16` route, sign-off power and IR checks at 346be12, `runs/bank_route_10.rst`; `bank_r14` sign-off run, 736b909, `runs/bank_route_8.rst` |
+| Bank IR drop, routed | 0.5% | 0.299% VSS at `clkbuf_sram_0`, 0.184% VDD after the IR ECO, against its goal of 0.25% (0.318% before it), 0.121% in the reserved bands (estimates); `bank_r14`: 0.222% VDD, 0.216% VSS after the IR ECO | `bank_r16` sign-off checks at 346be12, `runs/bank_route_10.rst`; `bank_r14` sign-off run, 736b909, `runs/bank_route_8.rst` |
 | Power over the virus phase | estimate 130 to 170 mW | top 136.9 mW with partitions of 18.06 mW, about 156 mW with the fill path (estimates); `bank_r14` 18.72 mW | `top_t25` with `bank_r8` at 090319b, `runs/top_ir_2.rst`; `bank_r14` sign-off run, 736b909 |
 | Top IR drop on the floorplan grid | 1.9% | 0.60% floorplan, 1.49% VDD and 1.57% VSS on the placed cells (estimate) | `runs/top_ir_1.rst`, placement of `top_dp15` on the grid of this commit |
 | Top mutants caught, all / control | 26 of 30 / 14 of 20 | 26 of 30 / 15 of 20 | `top_fn2`, `runs/mutants.rst`, cfcf6f4 |
@@ -174,11 +178,12 @@ utilization with the SLVT share. `signoff/nfb_bank.toml` and
   and scripts rebuilt as `bank_r15` missed at `fill_valid`, then, with the
   skew bound of 20fd999, at `miss_accept` (setup -6.6 ps) and
   `replay_tags[1]` (hold -1.2 ps) (`runs/bank_route_9.rst`). On
-  `bank_r16` the ECO's estimate reads -22.8 ps at `miss_accept`
-  (`runs/bank_route_10.rst`).
+  `bank_r16` sign-off reads -23.3 ps at `fill_valid` and hold -0.65 ps at
+  FF behind a skew cell, which the ECO's estimate read at 3.1 ps or more
+  before its new nets were routed (`runs/bank_route_10.rst`).
 - The partition's IR peak is the SRAM clock buffer `clkbuf_sram_0` in the
-  top row beside the west tag SRAM (0.318% on VSS before the IR ECO on
-  `bank_r16`), where the tag SRAM's signal wires take the M5 tracks
+  top row beside the west tag SRAM (0.299% on VSS after the IR ECO on
+  `bank_r16`, against its goal of 0.25%), where the tag SRAM's signal wires take the M5 tracks
   between the last strap outside its halo and the halo, so the IR ECO's
   copies there depend on the route. The ECO's
   skew cells and route move the port budget's reference register, which
