@@ -102,15 +102,20 @@ set block_connects   {}
 
 # Under each data SRAM the south band holds the flank buses' pin registers
 # and buffers and the beat registers, the partition's densest current, among
-# pins and bus wires where routing leaves the IR ECO few free M5 tracks
-# (0.245% before and 0.244% after the IR ECO on bank_r9, against its goal
-# of 0.25%). There the M5 straps stand at half the grid's pitch, reserved
-# ahead of placement, from the core's edge to the SRAMs' halo and over the
-# flank buses' pin rows; on bank_r16's route the bands read 0.127%.
+# pins and bus wires where routing leaves the IR ECO few free M5 tracks. In
+# the top rows beside each SRAM's pin edge stand the SRAM clock buffers,
+# whose supply rests on the straps between the last grid strap outside the
+# halo and the halo, tracks that the SRAMs' signal wires take. In both the
+# M5 straps stand at half the grid's pitch, reserved ahead of placement,
+# from the core's edge to the halo. A copy is cut at its window's edge and
+# joins no via on that edge, so each window reaches past the core's edge
+# rail, which the copies then join.
 set reserved_strap_layer   M5
 set reserved_strap_windows {
-    {1.08  1.08 36.00  17.68}
-    {83.70 1.08 118.584 17.68}
+    {1.08  0.90  36.00  17.68}
+    {83.70 0.90  118.584 17.68}
+    {19.80 93.60 41.20  103.86}
+    {78.46 93.60 99.86  103.86}
 }
 
 # Clearance in um of copied supply straps to other nets, by layer. Shapes
