@@ -162,6 +162,15 @@ set placement_regions {
         {u_fill_write/write_data\\\[25[0-5]\\\]*}
     }
 }
+# Registers of the clk inputs stand within 10 um of their pins
+# (global_place.tcl); on bank_r16's placement 172 of them stood farther, up
+# to 86 um (accept_seen from miss_accept).
+set port_register_ports {
+    slot_first window_limit* count_enable count_clear req_* replay_*
+    defer_accept miss_accept fill_* grant_mask*
+}
+set port_register_depth    2
+set port_register_reach_um 10.0
 set place_density    0.62
 set place_pad        1
 # Placement splits nets over 40 loads. bank_r8's placement had 27 such

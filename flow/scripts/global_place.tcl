@@ -68,6 +68,85 @@ global_placement -timing_driven -routability_driven \
     -pad_left  $place_pad \
     -pad_right $place_pad
 
+# -----------------------------------------------------------------------------
+# Port registers near their pins
+# -----------------------------------------------------------------------------
+# A port's budget leaves its register the input buffer and a gate or two
+# (every port but the reset is registered at its pin), and once the tree is
+# built a port path also loses a tenth of the registers' clock latency to the
+# derates, since the budget's reference register shares no clock path with
+# the capture register below the root. Timing-driven placement still draws a
+# port register with few loads towards them, across the level: on bank_r16
+# fill_seen stood 74 um north of fill_valid's pin and accept_seen 80 um from
+# miss_accept's, and both missed setup by 23 ps at SS after the ECO. Each
+# register whose data input a port named in port_register_ports reaches
+# through at most port_register_depth gates (buffers not counted) and that
+# lies more than port_register_reach_um from that pin is drawn along the
+# line to the pin until it lies that far from it, before the repair below;
+# legalization places it. Registers in a placement region stay in it.
+set register_data_pin D
+
+proc port_register_loads {net depth max_depth seen} {
+    set found {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} { continue }
+        set inst [$iterm getInst]
+        set name [$inst getName]
+        if {[dict exists $seen $name]} { continue }
+        dict set seen $name 1
+        set master [$inst getMaster]
+        if {[$master isBlock]} { continue }
+        set cell [sta::find_liberty_cell [$master getName]]
+        if {$cell in {NULL {}}} { continue }
+        if {[$master findMTerm $::register_clock_pin] ne "NULL"} {
+            if {[[$iterm getMTerm] getName] eq $::register_data_pin} {
+                lappend found $inst
+            }
+            continue
+        }
+        set next [expr {[$cell is_buffer] ? $depth : $depth + 1}]
+        if {$next > $max_depth} { continue }
+        foreach out [$inst getITerms] {
+            if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+                lappend found {*}[port_register_loads [$out getNet] $next $max_depth $seen]
+            }
+        }
+    }
+    return $found
+}
+
+if {[info exists port_register_ports] && [llength $port_register_ports] > 0} {
+    set reach [expr {$port_register_reach_um * $dbu}]
+    set drawn 0
+    set farthest 0.0
+    foreach bterm [$block getBTerms] {
+        set net [$bterm getNet]
+        if {[$bterm getIoType] ne "INPUT" || $net eq "NULL"
+            || ![port_matches [$bterm getName] $port_register_ports]} {
+            continue
+        }
+        set pin [$bterm getBBox]
+        set px  [expr {([$pin xMin] + [$pin xMax]) / 2.0}]
+        set py  [expr {([$pin yMin] + [$pin yMax]) / 2.0}]
+        foreach inst [port_register_loads $net 0 $port_register_depth [dict create]] {
+            if {[$inst getGroup] ne "NULL" || ![$inst isPlaced] || [$inst isFixed]} { continue }
+            set box [$inst getBBox]
+            set dx [expr {([$box xMin] + [$box xMax]) / 2.0 - $px}]
+            set dy [expr {([$box yMin] + [$box yMax]) / 2.0 - $py}]
+            set distance [expr {hypot($dx, $dy)}]
+            if {$distance <= $reach} { continue }
+            set farthest [expr {max($farthest, $distance / $dbu)}]
+            set scale [expr {$reach / $distance}]
+            set x [expr {round($px + $dx * $scale - [$box getDX] / 2.0)}]
+            set y [expr {round($py + $dy * $scale - [$box getDY] / 2.0)}]
+            $inst setLocation $x $y
+            incr drawn
+        }
+    }
+    puts [format "global place: %d port registers drawn to %.1f um of their pins, the farthest from %.1f um" \
+        $drawn $port_register_reach_um $farthest]
+}
+
 # After global placement the port buffers join an exclusive region over the
 # rows between the partitions, the middle channel's, for the legalization
 # below, which moves every other cell out of the channel. The region goes
