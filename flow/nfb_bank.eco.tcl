@@ -15,15 +15,18 @@ source [file join [file dirname [info script]] nfb_bank.tcl]
 set eco_setup_margin_ps 10
 set eco_setup_moves     "vt_swap,sizeup"
 
-# Hold is repaired 3 ps past zero. bank_r13's ECO, repaired to zero with the
-# setup margin held, left -2.4 ps at SS in sign-off from the port fill_valid
-# into u_fill_write/fill_seen. That register is clocked 40 ps after the
-# port budget's mean arrival and its scan flop needs 32.7 ps of setup, so at
-# the tree stage the path's setup and hold slack at SS summed to 14.0 ps
-# (-21.8 and +35.8), less than the setup margin leaves. Hold repair may
-# therefore take setup down to 3 ps.
-set eco_hold_margin_ps        3
+# Hold is repaired 6 ps past zero. The repair reads its new nets from
+# estimates: at 3 ps, bank_r16's repair left every hold path at 3.1 ps or
+# more at FF and its routed result read -0.6 ps behind a skew cell, and a
+# rebuild of d022aed read -0.5 ps from fill_data[110]. A port path's setup
+# and hold can share a window narrower than the setup margin (bank_r13's
+# fill_valid into u_fill_write/fill_seen: -21.8 and +35.8 ps at SS at the
+# tree stage), so hold repair may take setup down to 3 ps. Where the routed
+# result still misses at any corner, a second round repairs it on the routed
+# and extracted wires (eco_route.tcl).
+set eco_hold_margin_ps        6
 set eco_hold_setup_margin_ps  3
+set eco_rounds                2
 
 # Useful skew on registers within the repair's setup margin, each with a
 # launch side and a hold slack that can give the cell's delay. BUFx2 adds
@@ -37,12 +40,20 @@ set eco_hold_setup_margin_ps  3
 # under the 80 ps skew target. The hold bound is the slack at the worst
 # corner, FF, where the cell adds less than at SS, and the hold repair
 # behind the step takes what the cell leaves under its margin. The second
-# ECO kept entry_valid[3] off at a bound of 15 ps for its 12.5 ps and
-# missed setup there by 7.1 ps at sign-off.
+# ECO of bank_r13 kept entry_valid[3] off at a bound of 15 ps for its
+# 12.5 ps and missed setup there by 7.1 ps at sign-off.
+# A register whose data input an input port drives takes a cell only where
+# its hold from the port stays at eco_skew_port_hold_ps or more at SS and FF
+# after the cell's delay there, above the hold repair's margin, so that no
+# hold repair lands on the port path. BUFx2 ahead of u_fill_write/fill_seen
+# on bank_r16's routed database took that hold from 29.0 to 9.3 ps at SS and
+# from 22.6 to 12.2 ps at FF (placement estimates), and gave its setup 16 ps.
 set eco_skew_cell              BUFx2
 set eco_skew_slack_ps          10
-set eco_skew_max_cells         32
+set eco_skew_max_cells         48
 set eco_skew_delay_ps          30
 set eco_skew_span_ps           70
 set eco_skew_launch_slack_ps   25
 set eco_skew_hold_slack_ps     12
+set eco_skew_cell_delay_ps     {slow 22 fast 12}
+set eco_skew_port_hold_ps      8

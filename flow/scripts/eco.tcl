@@ -4,12 +4,21 @@
 source [file dirname [info script]]/session.tcl
 source [file dirname [info script]]/extracted_parasitics.tcl
 
+# The ECO runs in rounds (eco_stage.tcl, ECO_ROUND): the first repairs the
+# routed level, and a later one repairs the previous round's routed and
+# extracted result, where that still misses. Skew cells and input buffer
+# moves belong to the first round only.
+set round [expr {[info exists ::env(ECO_ROUND)] ? $::env(ECO_ROUND) : 1}]
+set source_stage [expr {$round == 1 ? "route" : "eco"}]
+set tag [expr {$round == 1 ? "eco" : "eco_round$round"}]
+puts "eco: round $round from the $source_stage stage"
+
 # The port budgets are taken from the register nearest the mean clock
 # arrival over the corners loaded, so the ECO loads sign-off's three corners
 # and reads its constraints on the extracted wires, as sign-off does. With
 # two corners and no wires it chose another register and read the bank's
 # fill_valid hold 6 ps better than sign-off.
-open_stage route {slow typical fast}
+open_stage $source_stage {slow typical fast}
 set block [ord::get_db_block]
 
 # -----------------------------------------------------------------------------
@@ -17,9 +26,9 @@ set block [ord::get_db_block]
 # -----------------------------------------------------------------------------
 define_process_corner -ext_model_index 0 X
 set parasitic_corners {slow typical fast}
-read_extracted_parasitics route
+read_extracted_parasitics $source_stage
 read_constraints 1
-report_timing_summary eco_before
+report_timing_summary ${tag}_before
 
 # -----------------------------------------------------------------------------
 # State before repair
@@ -88,7 +97,7 @@ global_route -start_incremental
 # eco_input_buffer_slack_um away. Their nets are routed again below.
 source [file dirname [info script]]/port_buffers.tcl
 set moved_buffers {}
-if {[info exists eco_input_buffer_ports] && [llength $eco_input_buffer_ports] > 0} {
+if {$round == 1 && [info exists eco_input_buffer_ports] && [llength $eco_input_buffer_ports] > 0} {
     set moved_buffers [move_input_buffers_to_pins $eco_input_buffer_ports $macro_halo \
         $eco_input_buffer_slack_um $clock_ports]
 }
@@ -102,7 +111,7 @@ puts "eco: [llength $moved_buffers] input buffers moved towards their pins"
 # at SS. Sizing alone left the last few picoseconds on registers whose data
 # arrive over long port or enable nets.
 set skewed_registers {}
-if {[info exists eco_skew_cell] && $eco_skew_cell ne ""} {
+if {$round == 1 && [info exists eco_skew_cell] && $eco_skew_cell ne ""} {
     set skew_master   [cell_name $eco_skew_cell]
     set earliest      [dict create]
     set candidates    {}
@@ -137,25 +146,29 @@ if {[info exists eco_skew_cell] && $eco_skew_cell ne ""} {
         if {$data_slack >= $eco_skew_slack_ps} {
             continue
         }
-        # A register whose worst hold path comes from an input port takes a
-        # skew cell only where that path's hold slack covers the cell's delay
-        # and the hold bound without hold repair. The port's hold is read
-        # against the port budget's reference register, which the skew cells
-        # and the route move, and such a window is narrow: on the
-        # partition's fill_seen (hold 18.3 ps from fill_valid) the cell and
-        # the hold repair behind it read +0.9 ps in the ECO and -3.0 ps at
-        # sign-off (bank_r15), as -3.8 ps on bank_r14_eco1. Only the data
-        # pin is traced; the scan pins come from scan_en and the chain.
-        set port_hold ""
+        # A register whose hold path from an input port would be left under
+        # eco_skew_port_hold_ps at a corner by the cell's delay there
+        # (eco_skew_cell_delay_ps) takes no skew cell, so that no hold
+        # repair lands on the port path, whose window between setup and
+        # hold is narrow: on the partition's fill_seen (hold 18.3 ps from
+        # fill_valid) a cell and the hold repair behind it read +0.9 ps in
+        # the ECO and -3.0 ps at sign-off (bank_r15). Only the data pin is
+        # traced; the scan pins come from scan_en and the chain.
+        set port_reason ""
         foreach pin [get_pins -of_objects $register -filter "lib_pin_name==D"] {
-            set path [lindex [find_timing_paths -to $pin -path_delay min] 0]
-            if {$path ne "" && [llength [get_ports -quiet [get_full_name [get_property $path startpoint]]]] > 0} {
+            dict for {scene cell_delay} $eco_skew_cell_delay_ps {
+                set path [lindex [find_timing_paths -to $pin -path_delay min -scenes $scene] 0]
+                if {$path eq "" || [llength [get_ports -quiet [get_full_name [get_property $path startpoint]]]] == 0} {
+                    continue
+                }
                 set port_hold [get_property $path slack]
+                if {$port_hold - $cell_delay < $eco_skew_port_hold_ps && $port_reason eq ""} {
+                    set port_reason [format "hold %.1f ps at %s from an input port" $port_hold $scene]
+                }
             }
         }
-        if {$port_hold ne "" && $port_hold < $eco_skew_delay_ps + $eco_skew_hold_slack_ps} {
-            puts [format "eco: skew kept off %s at %.1f ps, hold %.1f ps from an input port" \
-                [get_full_name $register] $data_slack $port_hold]
+        if {$port_reason ne ""} {
+            puts [format "eco: skew kept off %s at %.1f ps, %s" [get_full_name $register] $data_slack $port_reason]
             continue
         }
         set launch_slack 1e9
@@ -239,7 +252,7 @@ if {[info exists eco_hold_setup_margin_ps]} {
 }
 repair_timing -hold -setup_margin $hold_setup_margin -hold_margin $eco_hold_margin_ps \
     -max_buffer_percent $eco_hold_buffer_percent
-report_timing_summary eco_repaired
+report_timing_summary ${tag}_repaired
 puts [format "eco: hold worst %.1f ps at slow after repair" [expr {[sta::worst_slack_scene [sta::find_scene slow] min] * 1e12}]]
 
 # -----------------------------------------------------------------------------

@@ -96,9 +96,34 @@ if {![design_is_routed]} {
 # -----------------------------------------------------------------------------
 define_process_corner -ext_model_index 0 X
 read_extracted_parasitics eco
-report_timing_summary eco
-report_cells eco
+set round [expr {[info exists ::env(ECO_ROUND)] ? $::env(ECO_ROUND) : 1}]
+set tag [expr {$round == 1 ? "eco" : "eco_round$round"}]
+report_timing_summary $tag
+report_cells $tag
 utl::redirectFileBegin $reports_dir/eco.checks.txt
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 utl::redirectFileEnd
 save_stage eco
+
+# -----------------------------------------------------------------------------
+# Another round
+# -----------------------------------------------------------------------------
+# The repair reads new and changed nets from estimates, and their routed
+# wires differ: bank_r16's repair left hold at 3.1 ps or more at FF, and its
+# routed result read -0.6 ps behind a skew cell. Where the routed and
+# extracted result misses setup or hold at either corner loaded, the stage
+# repairs it again from this database, up to eco_rounds rounds in all
+# (default one).
+set setup_worst 1e9
+set hold_worst  1e9
+foreach scene {slow fast} {
+    set setup_worst [expr {min($setup_worst, [sta::worst_slack_scene [sta::find_scene $scene] max] * 1e12)}]
+    set hold_worst  [expr {min($hold_worst,  [sta::worst_slack_scene [sta::find_scene $scene] min] * 1e12)}]
+}
+set rounds [expr {[info exists eco_rounds] ? $eco_rounds : 1}]
+set again [expr {$round < $rounds && ($setup_worst < 0 || $hold_worst < 0)}]
+set handle [open $reports_dir/eco.round.txt w]
+puts $handle [format "round %d setup %.2f hold %.2f again %d" $round $setup_worst $hold_worst $again]
+close $handle
+puts [format "eco: round %d of %d routed, setup worst %.1f ps, hold worst %.1f ps over the corners%s" \
+    $round $rounds $setup_worst $hold_worst [expr {$again ? ", another round follows" : ""}]]

@@ -38,28 +38,50 @@ set handle [open $added_file w]
 puts $handle "# attempt net pin"
 close $handle
 
-# Repair
-if {![session eco.tcl]} {
-    puts "eco: repair session FAILED"
+# Rounds: a repair session, then routing attempts, each in a session of its
+# own. eco_route.tcl writes whether another round follows.
+proc route_attempts {} {
+    global env attempts
+    for {set attempt 1} {$attempt <= $attempts} {incr attempt} {
+        set env(ECO_ATTEMPT) $attempt
+        set before [llength [added_nets]]
+        if {[session eco_route.tcl]} {
+            puts "eco: round $env(ECO_ROUND) routed in attempt $attempt of $attempts, [llength [added_nets]] nets added"
+            return
+        }
+        set records [added_nets]
+        if {[llength $records] == $before} {
+            puts "eco: attempt $attempt of $attempts FAILED"
+            exit 1
+        }
+        lassign [lindex $records end] stopped net pin
+        puts "eco: attempt $attempt of $attempts stopped at $pin, net $net added"
+    }
+    puts "eco: FAILED, detailed routing stopped at a pin in each of $attempts attempts,\
+        nets added: [join [lmap record [added_nets] {lindex $record 1}] {, }]"
     exit 1
 }
 
-# Routing attempts
-for {set attempt 1} {$attempt <= $attempts} {incr attempt} {
-    set env(ECO_ATTEMPT) $attempt
-    set before [llength [added_nets]]
-    if {[session eco_route.tcl]} {
-        puts "eco: routed in attempt $attempt of $attempts, [llength [added_nets]] nets added"
-        exit 0
-    }
-    set records [added_nets]
-    if {[llength $records] == $before} {
-        puts "eco: attempt $attempt of $attempts FAILED"
+for {set round 1} {1} {incr round} {
+    set env(ECO_ROUND) $round
+    file delete $reports_dir/eco.round.txt
+    if {![session eco.tcl]} {
+        puts "eco: round $round repair session FAILED"
         exit 1
     }
-    lassign [lindex $records end] stopped net pin
-    puts "eco: attempt $attempt of $attempts stopped at $pin, net $net added"
+    route_attempts
+    if {![file exists $reports_dir/eco.round.txt]} {
+        puts "eco: round $round wrote no eco.round.txt"
+        exit 1
+    }
+    set handle [open $reports_dir/eco.round.txt r]
+    set result [string trim [read $handle]]
+    close $handle
+    if {![regexp {^round \d+ setup \S+ hold \S+ again ([01])$} $result -> again]} {
+        puts "eco: unreadable round result '$result'"
+        exit 1
+    }
+    if {!$again} {
+        exit 0
+    }
 }
-puts "eco: FAILED, detailed routing stopped at a pin in each of $attempts attempts,\
-    nets added: [join [lmap record [added_nets] {lindex $record 1}] {, }]"
-exit 1
