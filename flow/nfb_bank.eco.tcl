@@ -43,11 +43,15 @@ set eco_rounds                2
 # ECO of bank_r13 kept entry_valid[3] off at a bound of 15 ps for its
 # 12.5 ps and missed setup there by 7.1 ps at sign-off.
 # A register whose data input an input port drives takes a cell only where
-# its hold from the port stays at eco_skew_port_hold_ps or more at SS and FF
-# after the cell's delay there, above the hold repair's margin, so that no
-# hold repair lands on the port path. BUFx2 ahead of u_fill_write/fill_seen
-# on bank_r16's routed database took that hold from 29.0 to 9.3 ps at SS and
-# from 22.6 to 12.2 ps at FF (placement estimates), and gave its setup 16 ps.
+# its hold from the port stays at eco_skew_port_hold_ps or more at every
+# corner after the cell's delay there, above the hold repair's margin, so
+# that no hold repair lands on the port path, and where its clock then
+# arrives within eco_skew_port_offset_ps of the mean at every corner, under
+# the 41.65 ps (5% of the period) that sign-off's clocks check allows such
+# registers. BUFx2 ahead of u_fill_write/fill_seen on bank_r16's routed
+# database took that hold from 29.0 to 9.3 ps at SS and from 22.6 to
+# 12.2 ps at FF (placement estimates), and gave its setup 16 ps; the
+# typical delay is set between the two.
 set eco_skew_cell              BUFx2
 set eco_skew_slack_ps          10
 set eco_skew_max_cells         48
@@ -55,5 +59,6 @@ set eco_skew_delay_ps          30
 set eco_skew_span_ps           70
 set eco_skew_launch_slack_ps   25
 set eco_skew_hold_slack_ps     12
-set eco_skew_cell_delay_ps     {slow 22 fast 12}
+set eco_skew_cell_delay_ps     {slow 22 typical 17 fast 12}
 set eco_skew_port_hold_ps      8
+set eco_skew_port_offset_ps    36

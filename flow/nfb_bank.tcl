@@ -162,15 +162,18 @@ set placement_regions {
         {u_fill_write/write_data\\\[25[0-5]\\\]*}
     }
 }
-# Registers of the clk inputs stand within 10 um of their pins
-# (global_place.tcl); on bank_r16's placement 172 of them stood farther, up
-# to 86 um (accept_seen from miss_accept).
+# Registers of the clk inputs that placement leaves more than 30 um from
+# their pins are drawn to 30 um (global_place.tcl). On bank_r16's placement
+# 16 stood farther, up to 86 um (accept_seen from miss_accept). Drawn to
+# 10 um, 175 registers moved (bank_r17a), the lane registers' paths into
+# the window then read -43.5 ps at global route against -22.9 ps on
+# bank_r16, and the tree's repair took 2 hours.
 set port_register_ports {
     slot_first window_limit* count_enable count_clear req_* replay_*
     defer_accept miss_accept fill_* grant_mask*
 }
 set port_register_depth    2
-set port_register_reach_um 10.0
+set port_register_reach_um 30.0
 set place_density    0.62
 set place_pad        1
 # Placement splits nets over 40 loads. bank_r8's placement had 27 such

@@ -14,10 +14,13 @@ set tag [expr {$round == 1 ? "eco" : "eco_round$round"}]
 puts "eco: round $round from the $source_stage stage"
 
 # The port budgets are taken from the register nearest the mean clock
-# arrival over the corners loaded, so the ECO loads sign-off's three corners
-# and reads its constraints on the extracted wires, as sign-off does. With
-# two corners and no wires it chose another register and read the bank's
-# fill_valid hold 6 ps better than sign-off.
+# arrival over the corners loaded. Sign-off times each corner in a session
+# of its own; the ECO loads its three corners and reads its constraints on
+# the extracted wires. On the first round of a trial on bank_r16's routed
+# database, the routed result read so gave setup -15.3 ps at SS against
+# -15.1 ps at sign-off, and read with two corners and the constraints taken
+# before extraction, -7.0 ps. With two corners and no wires, an earlier ECO
+# read the bank's fill_valid hold 6 ps better than sign-off.
 open_stage $source_stage {slow typical fast}
 set block [ord::get_db_block]
 
@@ -110,8 +113,24 @@ puts "eco: [llength $moved_buffers] input buffers moved towards their pins"
 # then arrives within eco_skew_span_ps of the earliest register of its clock
 # at SS. Sizing alone left the last few picoseconds on registers whose data
 # arrive over long port or enable nets.
+# Each register's clock arrival less the mean of its clock, in ps by corner,
+# as the port budgets (::clock_arrival in the SDC's helper) measure them
+proc clock_offsets_ps {clock} {
+    lassign [::clock_arrival::measure $clock] name pins means
+    set found [dict create]
+    dict for {pin corners} $pins {
+        set offsets [dict create]
+        dict for {corner time} $corners {
+            dict set offsets $corner [expr {($time - [dict get $means $corner]) * 1e12}]
+        }
+        dict set found [get_full_name $pin] $offsets
+    }
+    return $found
+}
+
 set skewed_registers {}
 if {$round == 1 && [info exists eco_skew_cell] && $eco_skew_cell ne ""} {
+    set clock_offsets [dict create]
     set skew_master   [cell_name $eco_skew_cell]
     set earliest      [dict create]
     set candidates    {}
@@ -154,16 +173,39 @@ if {$round == 1 && [info exists eco_skew_cell] && $eco_skew_cell ne ""} {
         # fill_valid) a cell and the hold repair behind it read +0.9 ps in
         # the ECO and -3.0 ps at sign-off (bank_r15). Only the data pin is
         # traced; the scan pins come from scan_en and the chain.
+        # A register on a port path also stays within eco_skew_port_offset_ps
+        # of the mean clock arrival at every corner with the cell's delay,
+        # under the sign-off clocks check's window for such registers.
         set port_reason ""
+        set on_port 0
         foreach pin [get_pins -of_objects $register -filter "lib_pin_name==D"] {
             dict for {scene cell_delay} $eco_skew_cell_delay_ps {
                 set path [lindex [find_timing_paths -to $pin -path_delay min -scenes $scene] 0]
                 if {$path eq "" || [llength [get_ports -quiet [get_full_name [get_property $path startpoint]]]] == 0} {
                     continue
                 }
+                set on_port 1
                 set port_hold [get_property $path slack]
                 if {$port_hold - $cell_delay < $eco_skew_port_hold_ps && $port_reason eq ""} {
                     set port_reason [format "hold %.1f ps at %s from an input port" $port_hold $scene]
+                }
+            }
+        }
+        if {$on_port && $port_reason eq ""} {
+            if {![dict exists $clock_offsets $clock]} {
+                dict set clock_offsets $clock [clock_offsets_ps $clock]
+            }
+            set name [get_full_name $clock_pin]
+            if {![dict exists $clock_offsets $clock $name]} {
+                set port_reason "no clock arrival measured"
+            } else {
+                dict for {scene offset} [dict get $clock_offsets $clock $name] {
+                    set cell_delay [expr {[dict exists $eco_skew_cell_delay_ps $scene]
+                        ? [dict get $eco_skew_cell_delay_ps $scene]
+                        : [tcl::mathfunc::max {*}[dict values $eco_skew_cell_delay_ps]]}]
+                    if {$offset + $cell_delay > $eco_skew_port_offset_ps && $port_reason eq ""} {
+                        set port_reason [format "clock %.1f ps from the mean at %s" $offset $scene]
+                    }
                 }
             }
         }

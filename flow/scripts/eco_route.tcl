@@ -4,7 +4,7 @@
 source [file dirname [info script]]/session.tcl
 source [file dirname [info script]]/extracted_parasitics.tcl
 
-open_stage eco_repair
+open_stage eco_repair {slow typical fast}
 read_constraints 1
 set block [ord::get_db_block]
 set attempt $::env(ECO_ATTEMPT)
@@ -94,8 +94,12 @@ if {![design_is_routed]} {
 # -----------------------------------------------------------------------------
 # Timing on the new wires
 # -----------------------------------------------------------------------------
+# The figures are read as the repair reads them (eco.tcl): three corners,
+# and the port budgets' reference taken again on the extracted wires.
 define_process_corner -ext_model_index 0 X
+set parasitic_corners {slow typical fast}
 read_extracted_parasitics eco
+read_constraints 1
 set round [expr {[info exists ::env(ECO_ROUND)] ? $::env(ECO_ROUND) : 1}]
 set tag [expr {$round == 1 ? "eco" : "eco_round$round"}]
 report_timing_summary $tag
@@ -111,12 +115,11 @@ save_stage eco
 # The repair reads new and changed nets from estimates, and their routed
 # wires differ: bank_r16's repair left hold at 3.1 ps or more at FF, and its
 # routed result read -0.6 ps behind a skew cell. Where the routed and
-# extracted result misses setup or hold at either corner loaded, the stage
-# repairs it again from this database, up to eco_rounds rounds in all
-# (default one).
+# extracted result misses setup or hold at any corner, the stage repairs it
+# again from this database, up to eco_rounds rounds in all (default one).
 set setup_worst 1e9
 set hold_worst  1e9
-foreach scene {slow fast} {
+foreach scene {slow typical fast} {
     set setup_worst [expr {min($setup_worst, [sta::worst_slack_scene [sta::find_scene $scene] max] * 1e12)}]
     set hold_worst  [expr {min($hold_worst,  [sta::worst_slack_scene [sta::find_scene $scene] min] * 1e12)}]
 }
