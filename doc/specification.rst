@@ -744,12 +744,15 @@ destination cycles after the request, so that limit leaves it settled with a ful
 8 Power grid and IR budget
 ==========================
 
-A partition's grid is M1 and M2 rails with M5 and M6 straps, and its supply pins are on M6. In the
-band under each data SRAM, from the core's south edge to the SRAM's halo and over the flank
-buses' pin rows, the M5 straps stand at half the grid's pitch, 1.35 um, reserved before placement
-(``reserved_strap_windows``): that band holds the flank buses' pin registers and buffers and the
-beat registers, the partition's densest current, among pins and bus wires where routing leaves
-few free M5 tracks to the IR ECO (section 8.2). The
+A partition's grid is M1 and M2 rails with M5 and M6 straps, and its supply pins are on M6. In
+four windows the M5 straps stand at half the grid's pitch, 1.35 um, reserved before placement
+(``reserved_strap_windows``). Two are the bands under the data SRAMs, from the core's south edge
+to the SRAMs' halos and over the flank buses' pin rows, which hold the flank buses' pin registers
+and buffers and the beat registers, the partition's densest current. The other two are the top
+rows between each data SRAM's halo and the pin-side halo of the tag SRAM beside it, 10 um deep,
+where the SRAM clock buffers stand and the tag SRAMs' signal wires take the M5 tracks. In all four
+routing leaves few free M5 tracks to the IR ECO (section 8.2). Each window reaches past the
+core's edge rail, so that the straps join it. The
 top adds M7 straps, which reach the partitions' M6 pins and the spine's cells, and M8 and M9
 meshes. The bumps are a 50 um grid over the whole block, about 60 of them, with VDD and VSS
 alternating, and each bump feeds the M9 and M8 straps across its whole pad.
@@ -827,9 +830,9 @@ tiles below the threshold where a level has none.
 ==============  ====  ===============  =======  ================================  ====================================
 Level, run      Rail  Place (um)       Drop     Worst pin                         Cause
 ==============  ====  ===============  =======  ================================  ====================================
-``bank_r9``     VDD   (40.8, 103.4)    0.310%   ``clkbuf_sram_0``                 SRAM edge (hot spot)
-``bank_r9``     VSS   (40.8, 103.7)    0.268%   ``clkbuf_sram_0``                 SRAM edge (hot spot)
-``bank_r9``     VDD   (16.1, 9.4)      0.245%   ``u_beat_out`` beat registers     beat drivers (below threshold)
+``bank_r16``    VSS   (40.8, 103.7)    0.318%   ``clkbuf_sram_0``                 SRAM edge (hot spot)
+``bank_r16``    VDD   (40.8, 103.4)    0.244%   ``clkbuf_sram_0``                 SRAM edge (below threshold)
+``bank_r16``    VDD   (south bands)    0.127%   output buffers ``output778``      beat drivers (below threshold)
 ``top_t25``     VDD   (108.4, 183.4)   0.749%   ``u_bank0`` supply pins           partition load (below threshold)
 ``top_t25``     VDD   (360.6, 11.1)    0.746%   beat bus repeaters at the lanes   beat drivers (below threshold)
 ``top_t25``     VDD   (290.1, 129.3)   1.030%   fill bus repeaters                L1 buffers under the middle channel
@@ -837,9 +840,10 @@ Level, run      Rail  Place (um)       Drop     Worst pin                       
 ==============  ====  ===============  =======  ================================  ====================================
 
 The partition's hot spot is the SRAM clock buffer in the top row beside the west tag SRAM. The
-M5 straps next to the SRAM's halo stop at the last M6 strap, 4.3 um below that row, so the row's
-rails carry the buffer's current 1.4 um from the nearest via stack. Its beat registers and output
-buffers along the south edge come next. At the top the sign-off check draws each partition's
+tag SRAM's pins lie on its west edge, its signal wires take the M5 tracks between the last M5
+strap outside its halo (x = 39.1 um) and the halo, and the top row's rails carry the buffer's
+current from that strap's via stacks. The beat registers and output buffers along the south edge,
+in the reserved bands, read about half the threshold. At the top the sign-off check draws each partition's
 whole current at the middle of its supply pins, which gives the partitions' centres as the worst
 points, and the repeaters of the beat buses at the lane output multiplexers along the south edge
 of the spine lie between bumps. The fill phase of ``top_t25`` (a trial window, not the sign-off
@@ -864,18 +868,18 @@ database as its frozen start and states the targets below as goals. The measured
 estimates, since they rest on the typical-only SRAM views, and are recorded in
 ``runs/ir_eco_1.rst`` and ``runs/bank_route_10.rst``.
 
-======================  ================  ================  ===========================
-Figure                  Partition target  Top target        Measured after the ECO
-======================  ================  ================  ===========================
-IR peak, either rail    0.25%             0.95%             0.244% (``bank_r9``),
+======================  ================  ================  ======================================
+Figure                  Partition target  Top target        Last measured after the ECO
+======================  ================  ================  ======================================
+IR peak, either rail    0.25%             0.95%             0.299% (``bank_r16``),
                                                             0.680% (``top_t25``)
-Hot spots left          none              none              none at either level
-======================  ================  ================  ===========================
+Hot spots left          none              none              one in the partition, the SRAM clock
+                                                            buffer ``clkbuf_sram_0`` (``bank_r16``);
+                                                            none at the top
+======================  ================  ================  ======================================
 
-On the route of ``bank_r16``, the first with the reserved straps of section 8, the bands under
-the data SRAMs read 0.127% before the ECO, and the partition's peak is ``clkbuf_sram_0`` at
-0.318% on VSS, the hot spot of ``bank_r9``; the ECO takes it to 0.299%, over the target
-(estimates).
+``bank_r16`` had reserved straps in the bands under the data SRAMs only. The windows beside the
+tag SRAMs (section 8) came after it and have not been through a routed IR analysis.
 
 9 Test and scan
 ===============

@@ -17,12 +17,9 @@ and register description in `doc/interface.rst`, and the run records in
 
 ## Status
 
-The design is **not signed off**: the partition of the current flow
-(`bank_r16`, `runs/bank_route_10.rst`) fails its sign-off checks on setup
-(-23.3 ps at SS at the port path `fill_valid`), on hold (-0.65 ps at FF
-behind a skew cell of the ECO) and on the IR ECO's goal (0.299% at the SRAM
-clock buffer beside the west tag SRAM against 0.25%, estimate), and the top
-of the current RTL has reached its clock tree and is not routed.
+The design is **not signed off**. The partition of the flow at this commit
+has not been routed, and the top of the current RTL has reached its clock
+tree and is not routed.
 The RTL was frozen at commit 258aa3a:
 from there on an RTL change needs a reason from a run's report, a review
 finding or a failing test, named in its commit. The block outline is
@@ -38,37 +35,21 @@ comes back as a miss group always finds a slot at every window limit
 pass at both levels at cfcf6f4, and both levels meet their mutant bars
 (`runs/mutants.rst`).
 
-The last partition that signed off is `bank_r14_eco2`
-(`runs/bank_route_8.rst`, 736b909): its recorded sign-off run on
-`signoff/nfb_bank.ir_eco.toml` gives SIGNOFF PASS, with setup +6.9 ps and
-hold +2.0 ps at SS, hold +0.9 ps at FF, IR drop 0.222% against the IR ECO's
-goal of 0.25% (estimate) and clock skew 60.0 ps, and the scan shift and the
-project's own checks pass on it. Rebuilt with the same RTL and stage
-scripts from an empty build folder (`bank_r15`, `runs/bank_route_9.rst`),
-the partition routed differently and missed hold by 3.0 ps at SS at the
-port path `fill_valid` into `u_fill_write/fill_seen`, behind a skew cell of
-the ECO, as `bank_r14_eco1` had. From 20fd999 the ECO gives no skew cell to
-a register whose port hold is under 42 ps; its second ECO (`bank_r15_eco2`)
-then missed setup by 6.6 ps at `miss_accept` into `u_miss_table/accept_seen`
-and hold by 1.2 ps at SS at `replay_tags[1]`, both port paths. Every
-other check of that run passed. A rebuild of d022aed on other machines
-failed on hold at FF (-0.5 ps from `fill_data[110]`) and on the IR ECO's
-goal (0.303%), items the pending list did not cover.
-
-The current flow reserves M5 straps at half the grid's pitch in the bands
-under the data SRAMs ahead of placement, and its ECO reads the port
-budgets again after its skew cells, against the register that sign-off
-takes (`bank_r16`, c20f98a and 346be12, `runs/bank_route_10.rst`). On its
-route the bands read 0.127% against 0.245% on `bank_r9`, and the peak is
-the SRAM clock buffer `clkbuf_sram_0` beside the west tag SRAM, 0.318% on
-VSS before the IR ECO and 0.299% after it (estimates). The sign-off
-checks of slack, power, IR and goals on its IR ECO database read setup
--23.3 ps at SS from `fill_valid` into `u_fill_write/fill_seen` (34
-endpoints), hold -0.65 ps at FF into the scan input of
-`u_window/entry_valid[8]` behind a skew cell of the ECO, where the ECO's
-estimate before routing its new nets read every hold path at 3.1 ps or
-more, and no hold miss at SS; the whole sign-off run has not been read
-(`signoff/pending`).
+The last routed partition, `bank_r16` (346be12,
+`runs/bank_route_10.rst`), fails its sign-off checks on setup (-23.3 ps at
+SS from `fill_valid` into `u_fill_write/fill_seen`), on hold (-0.65 ps at
+FF behind a skew cell of the ECO) and on the IR ECO's goal (0.299% at the
+SRAM clock buffer `clkbuf_sram_0` against 0.25%, estimate); its whole sign-off run did not
+end. The flow since then (`runs/bank_route_11.rst`)
+reserves straps beside the tag SRAMs, draws port registers left more than
+30 um from their pins towards them, and gives the ECO skew cells on port
+registers, a 6 ps hold margin and a second round on its routed result.
+That ECO, tried on `bank_r16`'s routed database, reads setup -15.1 ps at
+SS on lane inputs and hold +3.2 ps at every corner at sign-off. The run of
+this commit's flow, `bank_r17`, had reached its clock tree stage (setup
+-97.4 ps at SS before repair) when this was written. The last partition
+that signed off, `bank_r14_eco2` (736b909, `runs/bank_route_8.rst`), was
+not reproduced by a rebuild with the same scripts (`runs/bank_route_9.rst`).
 
 The top of the current RTL (`top_dp35`, 703b1a9, `runs/top_place_7.rst`)
 meets the placement target on every functional endpoint (worst -37.7 ps
@@ -111,7 +92,7 @@ results, with the run and commit of each figure.
 | Line and branch coverage of the RTL | at least 90% | 99.9%, 99.8% (one exclusion; one branch of the pool's second-slot update not reached) | `make coverage`, cfcf6f4 |
 | Bank setup WNS at placement, slow | at least -42 ps | -3.7 ps at detailed placement, -10.6 ps after scan stitching | `bank_r12`, 494f2d2, `runs/bank_route_6.rst` |
 | Top setup WNS at placement, slow | at least -42 ps | -37.7 ps on the functional paths; 5 endpoints below -42 ps, all scan port paths before stitching (-264.8 ps at `scan_out[7]`) | `top_dp35`, 703b1a9, `runs/top_place_7.rst` |
-| Bank setup / hold after routing | at least 0 | -23.3 ps at SS, hold -0.65 ps at FF, none below zero at SS, after the IR ECO; `bank_r15_eco2` at 20fd999: -6.6 ps / -1.2 ps at SS, +0.6 ps at FF after the IR ECO; `bank_r14_eco2` at 736b909: +6.9 ps / +2.0 ps at SS, +0.9 ps at FF | `bank_r16` sign-off checks slack, power, IR and goals at 346be12, `runs/bank_route_10.rst`; sign-off runs, `runs/bank_route_9.rst`, `runs/bank_route_8.rst` |
+| Bank setup / hold after routing | at least 0 | -23.3 ps at SS, hold -0.65 ps at FF, after the IR ECO | `bank_r16` sign-off checks slack, power, IR and goals at 346be12, `runs/bank_route_10.rst` |
 | Bank clock pin slew, TT | at most 60 ps | 31.6 ps | `bank_r14` sign-off run, 736b909 |
 | Top setup / hold after routing | at least 0 | -59.5 ps / -7.2 ps | `top_t25` sign-off run; stages to route cc53bff, ECO and fill 5bb7f15 |
 | Clock insertion / skew across the hierarchy, slow | at most 595 ps / 100 ps | 459.8 ps / 94.6 ps (72.3 ps at TT, 59.1 ps at FF) | `make top-clock-check` on `top_t25` with `bank_r8` |
@@ -122,7 +103,7 @@ results, with the run and commit of each figure.
 | Bank utilization at floorplan | 54% | 54.6% on the frozen outline | `bank_r6`, a5defda |
 | SLVT share, bank | at most 28% | 9.1% (utilization 58.7%) | `make bank-utilization-check` on `bank_r14`'s IR ECO, 736b909 |
 | SLVT share, top | at most 28% | 6.4% (utilization 42.5% of the core) | `make top-utilization-check` on `top_t25` |
-| Bank IR drop, routed | 0.5% | 0.299% VSS at `clkbuf_sram_0`, 0.184% VDD after the IR ECO, against its goal of 0.25% (0.318% before it), 0.121% in the reserved bands (estimates); `bank_r14`: 0.222% VDD, 0.216% VSS after the IR ECO | `bank_r16` sign-off checks at 346be12, `runs/bank_route_10.rst`; `bank_r14` sign-off run, 736b909, `runs/bank_route_8.rst` |
+| Bank IR drop, routed | 0.5% | 0.299% VSS at `clkbuf_sram_0`, 0.184% VDD, after the IR ECO, against its goal of 0.25% (estimates) | `bank_r16` sign-off checks at 346be12, `runs/bank_route_10.rst` |
 | Power over the virus phase | estimate 130 to 170 mW | top 136.9 mW with partitions of 18.06 mW, about 156 mW with the fill path (estimates); `bank_r14` 18.72 mW | `top_t25` with `bank_r8` at 090319b, `runs/top_ir_2.rst`; `bank_r14` sign-off run, 736b909 |
 | Top IR drop on the floorplan grid | 1.9% | 0.60% floorplan, 1.49% VDD and 1.57% VSS on the placed cells (estimate) | `runs/top_ir_1.rst`, placement of `top_dp15` on the grid of this commit |
 | Top mutants caught, all / control | 26 of 30 / 14 of 20 | 26 of 30 / 15 of 20 | `top_fn2`, `runs/mutants.rst`, cfcf6f4 |
@@ -173,21 +154,29 @@ utilization with the SLVT share. `signoff/nfb_bank.toml` and
   item before the top is routed. The placement at 391dad3
   repairs in two calls (-19.0 ps in a trial on `top_dp35`); no placement
   has run with it.
-- The partition's ECO does not close its port paths with narrow setup and
-  hold windows on every route: `bank_r14_eco2` passed, and the same RTL
-  and scripts rebuilt as `bank_r15` missed at `fill_valid`, then, with the
-  skew bound of 20fd999, at `miss_accept` (setup -6.6 ps) and
-  `replay_tags[1]` (hold -1.2 ps) (`runs/bank_route_9.rst`). On
-  `bank_r16` sign-off reads -23.3 ps at `fill_valid` and hold -0.65 ps at
-  FF behind a skew cell, which the ECO's estimate read at 3.1 ps or more
-  before its new nets were routed (`runs/bank_route_10.rst`).
-- The partition's IR peak is the SRAM clock buffer `clkbuf_sram_0` in the
-  top row beside the west tag SRAM (0.299% on VSS after the IR ECO on
-  `bank_r16`, against its goal of 0.25%), where the tag SRAM's signal wires take the M5 tracks
-  between the last strap outside its halo and the halo, so the IR ECO's
-  copies there depend on the route. The ECO's
-  skew cells and route move the port budget's reference register, which
-  its own estimate does not follow.
+- Port paths of the partition have a narrow window between setup at SS
+  and hold at FF: a port's budget is read against the register nearest
+  the mean clock arrival, and the derates take about a tenth of the clock
+  latency from both checks. The ECO of this flow, tried on `bank_r16`'s
+  routed database, still misses setup on lane inputs (`req_node` into
+  `u_input/lane_node`, -15.1 ps at SS, 36 endpoints), whose registers
+  took no skew cell: their own paths into the window had 3.9 to 5.7 ps of
+  setup slack against the 25 ps that a cell needs, or the cell limit of 48
+  was reached (`runs/bank_route_11.rst`).
+- The ECO reads the port budgets against one reference register for its
+  three corners, where sign-off times each corner in a session of its own
+  against the register nearest that corner's mean. On the trial above the
+  two read -15.3 ps and -15.1 ps; read with two corners and the
+  constraints taken before extraction, the same database read -7.0 ps.
+- The partition's IR peak on `bank_r16` is the SRAM clock buffer
+  `clkbuf_sram_0` beside the west tag SRAM (0.299% on VSS after the IR
+  ECO, against its goal of 0.25%). The straps that this flow reserves
+  beside the tag SRAMs have not been through a routed IR analysis.
+- The clock trees of `bank_r17a` and `bank_r17` got six and four delay
+  buffers from the builder's latency balancing, where `bank_r16`'s got
+  one, and their clock-gate enable paths started the tree stage's repair
+  at -120.8 and -97.4 ps (-57.9 ps on `bank_r16`); the cause was not found
+  (`runs/bank_route_11.rst`).
 - A router session on a routed level goes over the whole level however few
   nets change. With the wires of unchanged nets now kept through the
   incremental route's end, its first pass on `bank_r9`'s ECO left 1,547
@@ -230,4 +219,6 @@ utilization with the SLVT share. `signoff/nfb_bank.toml` and
   cycle of a pop from a list of two groups (`nfb_pool.sv`, line 618).
 - The partition's port registers' clock skew reads 40.5 ps at SS against
   its limit of 41.65 ps on `bank_r14`, a margin of 1.2 ps (34.0 ps on
-  `bank_r15_eco2`).
+  `bank_r15_eco2`). The ECO's skew cells on port registers keep them
+  within 36 ps of the mean at every corner; the trial on `bank_r16` passed
+  sign-off's clocks check.
