@@ -320,7 +320,11 @@ No.  State of the covering run
      session that routes the changed nets alone around held wires failed the sign-off
      ``routing`` and ``drc`` checks on corner spacing to the held wires and is not in the
      flow (``runs/bank_eco_1.rst``). Hold in the partition needs no routed buffers
-     (+3.0 ps at FF before its ECO).
+     (+3.0 ps at FF before its ECO). ``bank_r16``'s ECO, repaired 3 ps past zero, read
+     -0.65 ps at FF at sign-off once its new nets were routed; the ECO now repairs 6 ps
+     past zero and repairs again on its routed result where that misses, and a trial of it
+     on ``bank_r16``'s routed database read +3.2 ps at every corner at sign-off
+     (``runs/bank_route_11.rst``).
 9    ``runs/top_clock_1.rst``: one BUFx12 ahead of each tap leaf buffer. The project's clock
      check on ``top_ck4``'s global-route estimate reads 69.4 ps at SS, 53.9 at TT and 44.4 at
      FF (``top_t25`` on the same estimate 89.3, 68.5 and 56.2; routed 94.6, 72.3 and 59.1),
