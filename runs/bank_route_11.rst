@@ -101,7 +101,11 @@ hand on that database with 4 threads, read:
 
 With three corners and the constraints read on the extracted wires the
 ECO reads -15.3 ps where sign-off reads -15.1 ps, so ``eco_route.tcl`` now
-reads its figures that way (46867df).
+reads its figures that way (46867df). The second round's routing session
+(4 threads) routed with no violation after 7 passes and then stopped on a
+Tcl parse error (STA-0341), because its script had been changed on disk
+while it ran; its routed result was not saved, so the second round has no
+routed or sign-off figure.
 
 3 ``bank_r17a``: port registers drawn to 10 um (d5cd495)
 ========================================================
@@ -129,3 +133,48 @@ the tree stage's setup repair took two hours. Its hold repair put a
 left them at -18.8 ps. At global route the lane registers' paths into the
 window read -43.5 ps (TNS -9.79 ns against -1.55 ns on ``bank_r16``). The
 run was stopped in its global route's repair, and the reach set to 30 um.
+
+4 ``bank_r17``: port registers drawn to 30 um (46867df)
+=======================================================
+
+From an empty build folder with ``make bank-signoff``. Global placement
+drew 20 registers (from up to 102.9 um), among them ``accept_seen`` of the
+miss table and the window, ``fill_seen``, ``last_seen`` and the
+``group_tags`` registers; ``u_miss_table/accept_seen`` then stood at
+(42.0, 28.6) um, 30 um from its pin. The grid reserved 44 straps of each
+net with 1,145 via stacks each, as in the trial.
+
+=============================  ======================================  ==========
+Stage                          Setup WNS / TNS at SS, hold at FF        Wall time
+=============================  ======================================  ==========
+Global placement, repaired     0.0 ps / 0.0 ps, -2.2 ps                 677 s
+Detailed placement             0.0 ps / 0.0 ps, -2.8 ps                 44 s
+Scan stitching                 -9.6 ps / -86.7 ps, +0.9 ps              57 s
+Clock tree, before repair      -97.4 ps / -9,916.8 ps, -33.1 ps
+=============================  ======================================  ==========
+
+After stitching the partition reads -9.6 ps against -40.4 ps on
+``bank_r16``. The tree builder inserted four delay buffers, and the tree
+read 214.3 to 296.1 ps at SS (81.8 ps, the west tag SRAM's clock pin the
+latest), against 216.1 to 276.6 ps on ``bank_r16``. The worst path before
+the repair is again the clock-gate enable of ``u_tag_pipe`` from
+``u_window/entry_valid[5]``. The tree stage's repair had run 1 h 50 min
+when this record was written, and the run went on.
+
+5 Not run or not read
+=====================
+
+- No routed database of the flow at this commit exists: ``bank_r17`` had
+  not left its tree stage. Its route, ECO, IR ECO, sign-off run, scan shift
+  and the project's own checks have not run, so the straps beside the tag
+  SRAMs, the drawn port registers and the new ECO on a new route are
+  untested, and ``signoff/pending`` still gives ``bank_r16``'s figures.
+- The trial of the new ECO ran on ``bank_r16``'s route, which has neither
+  the new strap windows nor the drawn port registers. Only the sign-off
+  slack and clocks checks ran on it.
+- Why the tree builder's latency balancing inserted four to six delay
+  buffers on these placements, against one on ``bank_r16``'s, was not
+  found. On ``bank_r17a`` three of them stood in the clock-gate tree
+  (ahead of ``u_beat_out/u_beat_gate.u_icg_copy2`` and of a leaf with
+  clock gates of the miss table, the fill write and the beat output) and
+  two ahead of the register tree.

@@ -111,4 +111,7 @@ top_cts35              703b1a9   clock tree    -72.9     -829.1       5.3       
 bank_r16_route         c20f98a   route         -25.3     -2,444.3     3.1        0         0      32,635      bank_route_10.rst
 bank_r16_eco           346be12   ECO estimate  -22.8     -66.3        3.1        n/a       n/a    n/a         bank_route_10.rst
 bank_r16_ir_eco        346be12   sign-off      -23.3     -214.4       -0.65      n/a       0      n/a         bank_route_10.rst
+bank_r16_t1            200fe8f   sign-off      -15.1     -162.9       3.2        n/a       n/a    32,698      bank_route_11.rst
+bank_r17a_cts          d5cd495   clock tree    -18.8     -888.3       6.4        n/a       n/a    32,194      bank_route_11.rst
+bank_r17_stitch        46867df   scan stitch   -9.6      -86.7        0.9        n/a       n/a    30,294      bank_route_11.rst
 =====================  ========  ============  ========  ===========  =========  ========  =====  ==========  =======================

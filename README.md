@@ -46,8 +46,9 @@ reserves straps beside the tag SRAMs, draws port registers left more than
 registers, a 6 ps hold margin and a second round on its routed result.
 That ECO, tried on `bank_r16`'s routed database, reads setup -15.1 ps at
 SS on lane inputs and hold +3.2 ps at every corner at sign-off. The run of
-this commit's flow, `bank_r17`, had reached its clock tree stage (setup
--97.4 ps at SS before repair) when this was written. The last partition
+this commit's flow, `bank_r17`, reads -9.6 ps at SS after scan stitching
+(-40.4 ps on `bank_r16`) and was in its tree stage's repair (-97.4 ps
+before it) when this was written. The last partition
 that signed off, `bank_r14_eco2` (736b909, `runs/bank_route_8.rst`), was
 not reproduced by a rebuild with the same scripts (`runs/bank_route_9.rst`).
 
